@@ -18,7 +18,7 @@ foreach vt $::env(ASAP7_USE_VT) {
 
 proc read_views {} {
   global platform cell_libs lib_dir
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $::env(TECH_LEF)
   foreach vt $::env(ASAP7_USE_VT) {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
   }

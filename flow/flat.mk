@@ -25,7 +25,7 @@ flat_inputs = $(FLAT_NETLIST) $(FLAT_SPEF) $(foreach p,$(FLAT_PARTITIONS),$(FLAT
 # Environment of one session: level, netlist, its parasitics and the partitions inside it
 flat_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(FLAT_PLATFORM) FLOW_DIR=$(CURDIR)/flow \
   RESULTS_DIR=$(abspath $(4)) NUM_CORES=$(PNR_THREADS) \
-  CORNER=$(3) TMU_MODE=$(2) ASAP7_USE_VT="$(FLAT_VT)" BLOCKS= SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
+  CORNER=$(3) TMU_MODE=$(2) ASAP7_USE_VT="$(FLAT_VT)" BLOCKS= SDC_FILE=$(CURDIR)/constraints/$(1).sdc TECH_LEF=$(abspath $(PNR_TECH_LEF)) \
   MACROS="$(PNR_MACROS_$(1)) $(if $(5),$(flat_macros))" PARTITION_MACROS="$(if $(5),$(flat_macros))" \
   NETLIST=$(abspath $(6)) SPEF=$(if $(7),$(abspath $(7))) PARTITIONS="$(5)" \
   PARTITION_NETLISTS="$(foreach p,$(5),$(abspath $(FLAT_NETLIST_$(p))))" \
@@ -47,7 +47,7 @@ endef
 # RUNS
 define flat_run
 $(FLAT_BUILD)/$(1)-$(2)/inputs.sha: $(flat_inputs) constraints/$(FLAT_LEVEL).sdc flow/flat_timing.tcl \
-    flow/common.tcl FORCE
+    flow/common.tcl $(PNR_TECH_LEF) FORCE
 	$$(call flat_hash,$(FLAT_SPEF) $(FLAT_VT))
 
 $(FLAT_BUILD)/$(1)-$(2)/figures.csv: $(FLAT_BUILD)/$(1)-$(2)/inputs.sha
@@ -60,7 +60,7 @@ endef
 # Each partition alone at the fast corner, for its hold against the flat run
 define flat_alone
 $(FLAT_BUILD)/alone-$(1)-$(2)/inputs.sha: $(FLAT_NETLIST_$(1)) $(FLAT_SPEF_$(1)) constraints/$(1).sdc \
-    flow/flat_timing.tcl flow/common.tcl FORCE
+    flow/flat_timing.tcl flow/common.tcl $(PNR_TECH_LEF) FORCE
 	$$(call flat_hash,$(FLAT_VT))
 
 $(FLAT_BUILD)/alone-$(1)-$(2)/figures.csv: $(FLAT_BUILD)/alone-$(1)-$(2)/inputs.sha

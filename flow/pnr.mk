@@ -18,6 +18,14 @@ PNR_MACROS_tmu_norm := fakeram7_64x256
 PNR_MACROS_palisade_tmu := fakeram_256x64
 PNR_BLOCKS_palisade_tmu := tmu_tile tmu_norm
 
+# TECHNOLOGY LEF
+# Every session reads a run-time copy of the kit's technology LEF that adds the V1
+# cut rules which the kit leaves out (scripts/tech_lef.py).
+PNR_KIT_TECH_LEF = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef
+PNR_TECH_LEF ?= build/tech/asap7_tech_1x_201209.lef
+$(PNR_TECH_LEF): scripts/tech_lef.py
+	@python3 scripts/tech_lef.py $(PNR_KIT_TECH_LEF) $@
+
 # The viewer leaves out cells drawn under a pixel high, so each level is drawn at
 # 0.25 um a pixel in the build folder. The copy in runs/ is averaged down to at most
 # PNR_PICTURE_MAX pixels wide in 64 colours, which keeps the cells as grey.
@@ -44,7 +52,8 @@ pnr_inputs = $(if $(PNR_BEFORE_$(2)),$(call pnr_product,$(1),$(PNR_BEFORE_$(2)))
 pnr_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow \
   RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/$(1) BUILD_ROOT=$(CURDIR)/$(PNR_BUILD) NUM_CORES=$(PNR_THREADS) \
   CORNER=$(or $(2),slow) ASAP7_USE_VT="$(PNR_VT)" MACROS="$(PNR_MACROS_$(1))" BLOCKS="$(PNR_BLOCKS_$(1))" \
-  NETLIST=$(abspath $(call pnr_netlist,$(1))) SDC_FILE=$(abspath $(call pnr_sdc,$(1)))
+  NETLIST=$(abspath $(call pnr_netlist,$(1))) SDC_FILE=$(abspath $(call pnr_sdc,$(1))) \
+  TECH_LEF=$(abspath $(PNR_TECH_LEF))
 
 # A stage runs again when the content of what it reads changes: inputs.sha holds their
 # hashes and the settings, and is rewritten only when these differ.
@@ -56,7 +65,7 @@ endef
 
 define pnr_stage
 $(PNR_BUILD)/$(1)/$(2)/inputs.sha: $(call pnr_inputs,$(1),$(2)) $(call pnr_sdc,$(1)) \
-    flow/common.tcl flow/config/$(1).tcl $(call pnr_script,$(1),$(2)) FORCE
+    flow/common.tcl flow/config/$(1).tcl $(call pnr_script,$(1),$(2)) $(PNR_TECH_LEF) FORCE
 	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)))
 
 $(call pnr_product,$(1),$(2)): $(PNR_BUILD)/$(1)/$(2)/inputs.sha
@@ -83,7 +92,7 @@ runs/$(1)_placed.png: $(PNR_BUILD)/$(1)/detail_place/$(1).odb flow/picture.tcl
 
 # Views for the level above: one session a corner. A view keeps its date when a
 # rerun of the partition leaves it unchanged, so that the top is not redone.
-$(PNR_BUILD)/$(1)/views/$(1).lef.stamp: $(PNR_BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl
+$(PNR_BUILD)/$(1)/views/$(1).lef.stamp: $(PNR_BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl $(PNR_TECH_LEF)
 	@mkdir -p $$(@D)
 	@echo "$(1): abstract"
 	@$(call pnr_env,$(1),slow) VIEW_LEF=1 $(PNR) -exit flow/views.tcl > $$(@D)/lef.log 2>&1 || { tail -20 $$(@D)/lef.log; exit 1; }
@@ -92,7 +101,7 @@ $(PNR_BUILD)/$(1)/views/$(1).lef.stamp: $(PNR_BUILD)/$(1)/final/$(1).odb flow/vi
 $(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/views/$(1).lef.stamp ;
 
 $(foreach c,$(PNR_CORNERS),
-$(PNR_BUILD)/$(1)/views/$(1)_$(c).lib.stamp: $(PNR_BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl $(call pnr_sdc,$(1))
+$(PNR_BUILD)/$(1)/views/$(1)_$(c).lib.stamp: $(PNR_BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl $(call pnr_sdc,$(1)) $(PNR_TECH_LEF)
 	@mkdir -p $$(@D)
 	@echo "$(1): $(c) view"
 	@$(call pnr_env,$(1),$(c)) $(PNR) -exit flow/views.tcl > $$(@D)/$(c).log 2>&1 || { tail -20 $$(@D)/$(c).log; exit 1; }

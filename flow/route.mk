@@ -23,7 +23,7 @@ route_input = $(if $(filter cts,$(2)),$(call route_placed,$(1)),$(call route_pro
 route_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow \
   RESULTS_DIR=$(CURDIR)/$(ROUTE_BUILD)/$(1) BUILD_ROOT=$(CURDIR)/$(ROUTE_BUILD) NUM_CORES=$(PNR_THREADS) \
   CORNER=slow ASAP7_USE_VT="$(PNR_VT)" MACROS="$(PNR_MACROS_$(1))" BLOCKS="$(PNR_BLOCKS_$(1))" \
-  SDC_FILE=$(abspath $(call pnr_sdc,$(1))) STAGE_INPUT=$(abspath $(call route_input,$(1),$(2))) \
+  SDC_FILE=$(abspath $(call pnr_sdc,$(1))) TECH_LEF=$(abspath $(PNR_TECH_LEF)) STAGE_INPUT=$(abspath $(call route_input,$(1),$(2))) \
   PLACED_DB=$(abspath $(call route_placed,$(1)))
 
 # The top's tree reads the partitions' clock latency from their final figures.
@@ -33,7 +33,7 @@ route_block_inputs = $(call pnr_views,$(1)) \
 define route_stage
 $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha: $(call route_input,$(1),$(2)) $(call pnr_sdc,$(1)) \
     flow/common.tcl flow/route_common.tcl flow/config/$(1).tcl flow/$(2).tcl $(ROUTE_SOURCES_$(2)) \
-    $(call route_block_inputs,$(1),$(2)) FORCE
+    $(call route_block_inputs,$(1),$(2)) $(PNR_TECH_LEF) FORCE
 	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)) $(if $(filter final,$(2)),$(ROUTE_FINAL_FROM)))
 
 $(call route_product,$(1),$(2)): $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 proc read_corner_views {} {
   global platform lib_dir
   define_corners slow fast
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $::env(TECH_LEF)
   foreach vt $::env(ASAP7_USE_VT) {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
   }
