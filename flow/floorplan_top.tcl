@@ -186,6 +186,10 @@ foreach {side patterns} $pin_sides {
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2.0
 
+# Fences for boundary registers, kept by every later placement
+source $::env(FLOW_DIR)/fences.tcl
+apply_place_fences
+
 save_stage floorplan
 save_def floorplan
 

@@ -17,6 +17,7 @@ PNR_MACROS_tmu_tile := fakeram7_64x256
 PNR_MACROS_tmu_norm := fakeram7_64x256
 PNR_MACROS_palisade_tmu := fakeram_256x64
 PNR_BLOCKS_palisade_tmu := tmu_tile tmu_norm
+PNR_SOURCES_palisade_tmu_floorplan := flow/fences.tcl
 
 # TECHNOLOGY LEF
 # Every session reads a run-time copy of the kit's technology LEF that adds the V1
@@ -65,7 +66,7 @@ endef
 
 define pnr_stage
 $(PNR_BUILD)/$(1)/$(2)/inputs.sha: $(call pnr_inputs,$(1),$(2)) $(call pnr_sdc,$(1)) \
-    flow/common.tcl flow/config/$(1).tcl $(call pnr_script,$(1),$(2)) $(PNR_TECH_LEF) FORCE
+    flow/common.tcl flow/config/$(1).tcl $(call pnr_script,$(1),$(2)) $(PNR_SOURCES_$(1)_$(2)) $(PNR_TECH_LEF) FORCE
 	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)))
 
 $(call pnr_product,$(1),$(2)): $(PNR_BUILD)/$(1)/$(2)/inputs.sha
