@@ -8,6 +8,9 @@ set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set stage_master [$db findMaster BUFx12_ASAP7_75t_L]
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+set trim_masters [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {$db findMaster $name}]
+if {"NULL" in $trim_masters} { error "partition clock: a trim buffer is not in the library" }
 set stage_length 50.0       ;# um of wire a repeater drives
 set tolerance 6.0           ;# ps either side of the target arrival
 
@@ -200,9 +203,27 @@ foreach iterm $partition_clock_pins {
     set before [get_property $pin arrival_max_rise]
     set padded [add_pad $net clkpad_${name}_$count $x $y]
     refresh_timing
-    # A pad that overshoots by more than the shortfall it cures comes out again.
-    if {[get_property $pin arrival_max_rise] - $want > $want - $before} {
-      remove_pad clkpad_${name}_$count $net $padded
+    # A pad that overshoots becomes the buffer size that lands nearest the target,
+    # and comes out again where none lands nearer than the pin did without it.
+    if {[get_property $pin arrival_max_rise] > $want} {
+      set pad [$block findInst clkpad_${name}_$count]
+      set best {}
+      set best_error [expr {$want - $before}]
+      foreach master $trim_masters {
+        $pad swapMaster $master
+        refresh_timing
+        set error [expr {abs([get_property $pin arrival_max_rise] - $want)}]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      if {$best eq {}} {
+        remove_pad clkpad_${name}_$count $net $padded
+      } else {
+        $pad swapMaster $best
+        incr count
+      }
       refresh_timing
       break
     }

@@ -34,8 +34,13 @@ foreach inst [$block getInsts] {
       dict set pins [[$iterm getMTerm] getName] $net
     }
   }
+  # A flop in a placement fence stays in its group
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   dict for {pin net} $pins {
     [$inst findITerm $pin] connect $net
   }
