@@ -75,7 +75,18 @@ proc apply_place_fences {} {
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
-    puts [format "fence %s: %d instances in (%.2f %.2f) (%.2f %.2f)" $name [llength $members] \
+    # Fixed cells already inside, such as taps, join the group, or legalisation
+    # moves them out of the fence.
+    set fixed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM} || [$inst getGroup] ne "NULL"} { continue }
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        $group addInst $inst
+        incr fixed
+      }
+    }
+    puts [format "fence %s: %d instances and %d fixed cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $members] $fixed \
       [expr {double($x0) / $um}] [expr {double($y0) / $um}] [expr {double($x1) / $um}] [expr {double($y1) / $um}]]
   }
 }
