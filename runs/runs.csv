@@ -25,7 +25,7 @@ pnr-top-5,2026-12-22,palisade_tmu,placed,30.8,0,-6.6,51758,,12301,85931,on the s
 pnr-top-6,2026-12-22,palisade_tmu,placed,24.5,0,-6.8,40002,,12080,83816,channels rounded down to sites and rows; full pclk chain
 pnr-top-x36,2026-12-22,palisade_tmu,placed,30.7,0,-6.5,1845,,12058,83130,trial with a 36 um crossbar channel; 543.9 x 339.9 um
 pnr-top-7,2026-12-22,palisade_tmu,placed,33.8,0,-7.0,43508,,12206,84828,floorplan check passes
-pnr-top-8,2026-12-22,palisade_tmu,placed,37.3,0,-6.9,44379,,12091,84371,APB pins on the south edge below the store; current
+pnr-top-8,2026-12-22,palisade_tmu,placed,37.3,0,-6.9,44379,,12091,84371,APB pins on the south edge below the store
 route-tile-1,2026-12-22,tmu_tile,final,56.6,0,3.7,35,0,7970,56059,first route; M2 adjustment 0.40; extracted timing SS setup and FF hold
 route-tile-1e,2026-12-22,tmu_tile,final after ECO,56.7,0,10.2,35,0,7993,56343,ECO pads hold to the margin; sign-off fails bist setup -102.6 ps and slew on 23 pins
 route-tile-gr25,2026-12-22,tmu_tile,detailed route,20.8,0,10.0,16,0,7955,56043,trial with 0.25 on every layer; estimated timing; kept
@@ -40,7 +40,7 @@ pnr-tile-6,2026-12-22,tmu_tile,placed,27.4,0,-6.6,15,,7701,52897,clean rebuild; 
 pnr-norm-4,2026-12-22,tmu_norm,placed,32.8,0,-9.2,6,,11234,75541,40 chains of 323-324; floorplan check passes
 pnr-top-9,2026-12-22,palisade_tmu,placed,36.8,0,-6.5,1386,,12105,83352,crossbar region of 35.984 um; 543.9 x 339.9 um; floorplan check passes
 pnr-top-p48,2026-12-22,palisade_tmu,placed,36.5,0,-5.7,602,,12070,83116,trial with SRAMs at a 48 um pitch in the store columns; not kept
-pnr-top-10,2026-12-22,palisade_tmu,placed,24.5,0,-5.6,125,,12310,85688,store columns opened to 11.46 um channels; floorplan check passes; current
+pnr-top-10,2026-12-22,palisade_tmu,placed,24.5,0,-5.6,125,,12310,85688,store columns opened to 11.46 um channels; floorplan check passes
 early-tile-placed,2026-12-22,tmu_tile,early check,,,,,,,,SIGNOFF PARTIAL on the placed DEF; no failed item; 211 s
 early-norm-placed,2026-12-22,tmu_norm,early check,,,,,,,,SIGNOFF PARTIAL on the placed DEF; no failed item; 386 s
 early-top-placed,2026-12-22,palisade_tmu,early check,,,,,,,,SIGNOFF PARTIAL on the placed DEF; no failed item; 487 s
@@ -52,7 +52,12 @@ route-top-1,2026-12-23,palisade_tmu,detail route (stopped),,,,,,,,partitions pla
 route-top-2,2026-12-23,palisade_tmu,GDS,-34.7,-37.3,9.2,,0,13642,105446,partitions on tracks; func -34.7 after one ECO round; not kept
 route-top-2e,2026-12-23,palisade_tmu,GDS,5.7,0,9.2,,0,13646,105477,second ECO round; bist setup -17.9 ps on the BIST write data across the store
 route-top-3,2026-12-23,palisade_tmu,GDS,-0.1,-0.1,9.7,,0,13088,101301,BIST bus registers copied for each group of eight banks
-route-tile-7,2026-12-23,tmu_tile,GDS,20.2,0,10.0,,0,8017,56664,main build; M5 straps at 2.7 um; clock sinks at 40 ps; current
-route-norm-7,2026-12-23,tmu_norm,GDS,21.8,0,10.3,,0,11453,78430,main build; M5 straps at 2.7 um; clock sinks at 40 ps; current
-route-top-4,2026-12-23,palisade_tmu,GDS,-17.0,-91.1,9.7,,0,13698,105485,on route-tile-7 and route-norm-7 views; 10 paths miss by up to 17 ps; current
+route-tile-7,2026-12-23,tmu_tile,GDS,20.2,0,10.0,,0,8017,56664,main build; M5 straps at 2.7 um; clock sinks at 40 ps
+route-norm-7,2026-12-23,tmu_norm,GDS,21.8,0,10.3,,0,11453,78430,main build; M5 straps at 2.7 um; clock sinks at 40 ps
+route-top-4,2026-12-23,palisade_tmu,GDS,-17.0,-91.1,9.7,,0,13698,105485,on route-tile-7 and route-norm-7 views; 10 paths miss by up to 17 ps
 signoff-tile-1,2026-12-23,tmu_tile,full sign-off,,,,,2085,,,first main-build route (M5 at 5.4 um, sinks at 60 ps); FAIL gatesim structure ir (1.06%) drc (V1.S.2) clocks (TT slew 89 ps) record
+route-tile-8,2026-12-23,tmu_tile,GDS,26.9,0,10.0,,0,8019,56688,V1 cut rules in the technology LEF copy (49f0e9f); sign-off drc passes; current
+route-norm-8,2026-12-23,tmu_norm,GDS,21.9,0,10.3,,0,11454,78435,V1 cut rules in the technology LEF copy (49f0e9f); current
+route-top-5,2026-12-23,palisade_tmu,GDS,-37.5,-540.4,9.2,,0,13725,108376,V1 rules; fences lost their registers in the scan swap; launch at the top's latest leaves into the crossbar; not kept
+route-top-6,2026-12-23,palisade_tmu,GDS,4.4,0,9.8,,0,13658,107025,fences hold their registers (e7d7995); finer partition clock pads; taps moved out of fences; sign-off run stopped at placement
+route-top-7,2026-12-23,palisade_tmu,GDS,7.4,0,9.8,,0,13660,107059,fences take in their taps (ee62acd); current
