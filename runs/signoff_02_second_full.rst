@@ -46,19 +46,22 @@ slower at TT than the tree builder estimated.
 Top
 ---
 
-The top's run had not ended when this record was written. Of the checks that
-had reported, all passed but slack, which failed only on two rows of the
-pending list that named the first pass's setup misses (since removed):
-
 .. code-block:: text
 
-   FAIL  slack        63 of 65 items passed
+   SIGNOFF FAIL palisade_tmu (not signed off): 27 passed; failed: slack; open: levels
    fail pending/setup/func/SS: nothing fails under the pending row palisade_tmu:slack:setup/func/SS: remove the row
    fail pending/setup/bist/SS: nothing fails under the pending row palisade_tmu:slack:setup/bist/SS: remove the row
-   PASS  drc, lvs, crossings, macros, parasitics, electrical, corners, power, placement,
-         grid, gatesim, mutants, rtl, bench, coverage, equiv, structure, design, size, lock
+   fail tmu_tile: build/signoff/tmu_tile/report.json says OPEN [open: listed at the block's level]
+   PASS  drc, lvs, ir, clocks, sdc, constrained, exceptions, routing, crossings, macros,
+         parasitics, electrical, corners, power, placement, grid, gatesim, mutants, rtl,
+         bench, coverage, equiv, structure, design, size, lock, goals
 
-The worst setup path in the slack check's reports is +18.1 ps at SS in func
-and bist, and the worst hold +9.6 ps at FF (the flow read +7.4 and +9.8 ps).
-The deck passed drc on the checked windows: no V1.S.2 marker is left. ir,
-clocks, sdc, constrained, exceptions and levels had not reported.
+The slack check's only failures are two rows of the pending list that named
+the first pass's setup misses; the run read them, and they are now removed.
+Setup meets: +18.1 ps at SS in func and bist (the flow read +7.4 ps), hold
++9.6 ps at FF. The deck passed drc on the checked windows (no V1.S.2 marker
+left). Static drop 0.81% of the supply at the top (limit 2.2%); with each
+partition's own drop, the worst partition net reads 1.05% in all (limit 3%,
+``make targets-palisade_tmu``). Power 463.4 mW, coverage 99.2% of lines and
+98.1% of branches. The run took 3 h 45 min at eight jobs; it was not repeated
+without the stale rows.
