@@ -82,3 +82,9 @@ max = 4096
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# OUTLINE
+# Fixed at RTL freeze: 543.888 x 339.930 um, a 1.6:1 rectangle.
+[[goal]]
+figure = "die_area_um2"
+max = 184884
