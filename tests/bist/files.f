@@ -1,0 +1,6 @@
+tb/sim/ICGx1_ASAP7_75t_R.v
+tb/tmu_fault_pkg.sv
+model/fakeram_256x64.v
+model/fakeram7_64x256.v
+-f tests/top/files.f
+-f tests/bist/bench.f
