@@ -69,6 +69,7 @@ include tools/equiv.mk
 include scripts/targets.mk
 include tests/xprop/xprop.mk
 -include tests/scan/scan.mk
+-include tests/bist/bist.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command is 'make ci'. Each step fails the run on its own.
