@@ -125,6 +125,7 @@ ci-layout:
 	$(MAKE) flat-timing
 	$(MAKE) flat-timing-bad
 	$(MAKE) xprop-gates
+	$(MAKE) bist
 
 ci-equiv:
 	$(MAKE) equiv-final
