@@ -1,11 +1,11 @@
 PALISADE-TMU design review
 ==========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and saw only the requirements and the plan. Each row gives a failing case
-that they worked through, its severity, the fix now in the specification and
-the test or run that covers it. Rows R1 to R11 come from the first review and
-rows S1 to S3 from a second review of the plan against the requirements.
+The plan was reviewed against the requirements alone before design work.
+Each row gives a failing case worked through the plan, its severity, the fix
+now in the specification and the test or run that covers it. Rows R1 to R11
+come from the first review and rows S1 to S3 from a second review of the plan
+against the requirements.
 
 .. list-table::
    :header-rows: 1
