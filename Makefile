@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/check.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 # SOURCES
 RTL_LIST := tests/top/files.f
