@@ -71,6 +71,7 @@ include scripts/targets.mk
 include tests/xprop/xprop.mk
 -include tests/scan/scan.mk
 -include tests/bist/bist.mk
+-include tests/collar/collar.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command is 'make ci'. Each step fails the run on its own.
