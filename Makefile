@@ -72,6 +72,7 @@ include tests/xprop/xprop.mk
 -include tests/scan/scan.mk
 -include tests/bist/bist.mk
 -include tests/collar/collar.mk
+-include tests/scan_reach/reach.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command is 'make ci'. Each step fails the run on its own.
