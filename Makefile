@@ -129,6 +129,10 @@ ci-layout:
 	$(MAKE) flat-timing-bad
 	$(MAKE) xprop-gates
 	$(MAKE) bist
+	$(MAKE) scan-reach
+	$(MAKE) scan-reach-bad
+	$(MAKE) check-collar-bad
+	$(MAKE) check-collar
 
 ci-equiv:
 	$(MAKE) equiv-final
