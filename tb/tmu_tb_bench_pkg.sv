@@ -207,11 +207,21 @@ package tmu_tb_bench_pkg;
     fp32_plane_t out_plane;
     int          job_count = 0;
 
+    // m * 2^-9, the value of E4M3 subnormal code m
+    function logic [15:0] subnormal_value(input bit sign, input int m);
+      int lead;
+      lead = m >= 4 ? 2 : m >= 2 ? 1 : 0;
+      return bf16_pack(sign, 118 + lead, 7'(m << (7 - lead)));
+    endfunction
+
     function logic [15:0] random_projection(input int kind);
       int pick;
       bit sign;
       sign = random32() % 2 == 1;
       pick = random_range(0, 8191);
+      if (kind == DATA_TINY) begin
+        return pick < 5734 ? bf16_pack(sign, 0, 7'd0) : subnormal_value(sign, 1 + pick % 7);
+      end
       if (kind == DATA_SPECIAL) begin
         if (pick < 3) begin
           return bf16_pack(sign, 255, 7'(random_range(1, 127)));
@@ -238,11 +248,15 @@ package tmu_tb_bench_pkg;
       return bf16_pack(sign, random_range(119, 130), 7'(random32()));
     endfunction
 
+    // A tiny channel's logits are 16 or more, so s is 65535 and every code is the projection's.
     function logic [15:0] random_logit(input int kind);
       int pick;
       bit sign;
       sign = random32() % 2 == 1;
       pick = random_range(0, 8191);
+      if (kind == DATA_TINY) begin
+        return bf16_pack(1'b0, 131 + pick % 4, 7'(random32()));
+      end
       if (kind == DATA_SPECIAL) begin
         if (pick < 3) begin
           return bf16_pack(sign, 255, 7'(random_range(1, 127)));
@@ -296,7 +310,7 @@ package tmu_tb_bench_pkg;
           beat[256 + 16 * m +: 16] = random_projection(kind);
           beat[384 + 16 * m +: 16] = random_logit(kind);
           for (int side = 0; side < 2; side++) begin
-            if (random_range(0, 99) < 5) begin
+            if (random_range(0, 99) < 5 && kind != DATA_TINY) begin
               add_large_pair(beat, m, side);
             end
           end
@@ -459,6 +473,164 @@ package tmu_tb_bench_pkg;
       vif.fail("norm: no pair found whose variance rounds up to 2^19");
     endfunction
 
+    // GATES NEXT TO A ROUNDING STEP
+    // Drain step 5 rounds w2 * s to F and step 6 rounds that to BF16, so the output steps up
+    // about half an F ulp either side of each BF16 midpoint. For every channel the logit is
+    // chosen whose exact product lies closest to such a step, on the side that the channel's
+    // place asks for, within 1/64 of an F ulp where one does and else within 1/8. An error of
+    // that size in the product then shows in the output, if it points across the step.
+    // A low bit of a carry-save product mostly equals the product's own bit, and next to a step
+    // an inverted one then points away from it; only about one channel in ten catches such a
+    // fault, so each norm job carries six of these pairs.
+    localparam int GATE_CANDIDATES = 4096;
+
+    bf16_t       gate_logit [GATE_CANDIDATES];
+    longint      gate_sigmoid [GATE_CANDIDATES];
+    int          gate_lead [GATE_CANDIDATES];
+    bit          gate_table_full = 1'b0;
+    int          rounding_near = 0;
+    int          rounding_far = 0;
+
+    // every logit from 2^-12 to just below 16, both signs
+    function void fill_gate_table();
+      int n;
+      n = 0;
+      for (int sign = 0; sign < 2; sign++) begin
+        for (int exponent = 115; exponent < 131; exponent++) begin
+          for (int fraction = 0; fraction < 128; fraction++) begin
+            gate_logit[n] = bf16_pack(sign == 1, exponent, 7'(fraction));
+            gate_sigmoid[n] = longint'(m_sigmoid(gate_logit[n]));
+            gate_lead[n] = m_msb(128'(gate_sigmoid[n]));
+            n++;
+          end
+        end
+      end
+      gate_table_full = 1'b1;
+    endfunction
+
+    // drain steps 1 to 4 of every channel, as the model forms them
+    function void drain_w2(input fp32_row_t x, input bf16_row_t gamma, input bf16_row_t beta, output f_t w2 [128]);
+      logic signed [127:0] sum1;
+      logic signed [127:0] sum2;
+      logic signed [127:0] first;
+      logic signed [127:0] centred;
+      f_t rstd;
+      f_t t;
+      f_t u;
+      f_t w1;
+      m_norm_sums(x, sum1, sum2);
+      rstd = m_rsqrt(m_norm_ve_sums(sum1, sum2, epsilon_value));
+      first = 128'(signed'(m_fp32_to_fixed(x[0])));
+      for (int c = 0; c < 128; c++) begin
+        centred = 128 * (128'(signed'(m_fp32_to_fixed(x[c]))) - first) - sum1;
+        t = m_f_round(centred < 0, centred < 0 ? -centred : centred, -25);
+        u = m_f_mul(t, rstd);
+        w1 = m_f_mul(u, m_bf16_to_f(gamma[c]));
+        w2[c] = m_f_add(w1, m_bf16_to_f(beta[c]));
+      end
+    endfunction
+
+    // drain steps 5 and 6 for an exact product magnitude
+    function bf16_t drain_output(input f_t w2, input longint product);
+      return m_f_to_bf16(m_f_round(w2.sign, 128'(product), int'(w2.exponent) - 31));
+    endfunction
+
+    // Distance from the product to the step beside it (upward 1, downward -1), 0 if more than
+    // reach. An upward distance d changes the output at product + d, a downward one at
+    // product - d. The steps lie half an F ulp below and above the BF16 midpoint (ulp / 2 + 1
+    // above it, since a tie there rounds down).
+    function longint step_distance(input f_t w2, input longint product, input int lead, input int direction,
+                                   input longint reach);
+      longint ulp;
+      longint span;
+      longint low;
+      longint best;
+      longint step;
+      longint distance;
+      ulp = longint'(1) << (lead - 15);
+      span = ulp << 8;
+      low = product & (span - 1);
+      best = 0;
+      for (int side = 0; side < 2; side++) begin
+        step = span / 2 + (side == 0 ? -(ulp / 2) : ulp / 2 + 1);
+        distance = direction > 0 ? step - low : low - step + 1;
+        if (distance > 0 && distance <= reach && (best == 0 || distance < best) &&
+            drain_output(w2, product + direction * distance) != drain_output(w2, product)) begin
+          best = distance;
+        end
+      end
+      return best;
+    endfunction
+
+    // Lane m drains channels 4j + m; the direction alternates with j, so every lane gets both.
+    // choice[2 * tier + side] holds the best logit of each kind: tier 0 within 1/64 of an F ulp,
+    // tier 1 within 1/8; side 0 the channel's own direction, side 1 the other.
+    function void place_gates_at_steps(input fp32_row_t x, input bf16_row_t gamma, input bf16_row_t beta,
+                                       inout bf16_row_t gate);
+      f_t     w2 [128];
+      int     choice [4];
+      longint closest [4];
+      int     direction;
+      longint significand;
+      longint product;
+      int     lead;
+      longint ulp;
+      longint margin;
+      longint offset;
+      longint reach;
+      longint distance;
+      longint relative;
+      if (!gate_table_full) begin
+        fill_gate_table();
+      end
+      drain_w2(x, gamma, beta, w2);
+      for (int c = 0; c < 128; c++) begin
+        if (w2[c].zero) begin
+          continue;
+        end
+        direction = (c / 4) % 2 == 0 ? 1 : -1;
+        significand = longint'(w2[c].significand);
+        for (int k = 0; k < 4; k++) begin
+          choice[k] = -1;
+          closest[k] = 0;
+        end
+        for (int n = 0; n < GATE_CANDIDATES; n++) begin
+          product = significand * gate_sigmoid[n];
+          lead = gate_lead[n] + 15 + int'((product >> (gate_lead[n] + 16)) != 0);
+          ulp = longint'(1) << (lead - 15);
+
+          // most products are far from both steps
+          margin = ulp / 2 + (ulp >> 3) + 2;
+          offset = (product & ((ulp << 8) - 1)) - (ulp << 7);
+          if (offset < -margin || offset > margin) begin
+            continue;
+          end
+          for (int k = 0; k < 4; k++) begin
+            reach = k < 2 ? ulp >> 6 : ulp >> 3;
+            if (reach == 0) begin
+              reach = 1;
+            end
+            distance = step_distance(w2[c], product, lead, k % 2 == 0 ? direction : -direction, reach);
+            relative = distance << (46 - lead);
+            if (distance != 0 && (choice[k] < 0 || relative < closest[k])) begin
+              choice[k] = n;
+              closest[k] = relative;
+            end
+          end
+        end
+        if (choice[0] >= 0 || choice[1] >= 0) begin
+          rounding_near++;
+        end else if (choice[2] >= 0 || choice[3] >= 0) begin
+          rounding_far++;
+        end
+        for (int k = 3; k >= 0; k--) begin
+          if (choice[k] >= 0) begin
+            gate[c] = gate_logit[choice[k]];
+          end
+        end
+      end
+    endfunction
+
     function void make_pair_values(input int kind, output fp32_row_t x, output bf16_row_t gate);
       longint offset;
       int special;
@@ -526,6 +698,9 @@ package tmu_tb_bench_pkg;
       for (int c = 0; c < 128; c++) begin
         gamma[c] = c % 2 == 1 ? gamma_word[c / 2][31:16] : gamma_word[c / 2][15:0];
         beta[c] = c % 2 == 1 ? beta_word[c / 2][31:16] : beta_word[c / 2][15:0];
+      end
+      if (kind == PAIR_ROUNDING) begin
+        place_gates_at_steps(x, gamma, beta, gate);
       end
       m_norm_pair(x, gate, gamma, beta, epsilon_value, y, nan);
       job.nan |= nan;
@@ -843,6 +1018,20 @@ package tmu_tb_bench_pkg;
     endtask
 
     localparam int NORM_RANDOM_PAIRS = 360;
+    localparam int ROUNDING_PAIRS = 6;
+
+    // About a quarter of the channels land within 1/64 of an F ulp. Far fewer means that the
+    // search has gone wrong.
+    task note_rounding_pairs(input string what);
+      vif.note($sformatf("%s: %0d rounding-pair channels within 1/64 of an F ulp of a step, %0d more within 1/8",
+                         what, rounding_near, rounding_far));
+      if (rounding_near < 16 * ROUNDING_PAIRS) begin
+        vif.fail($sformatf("%s: only %0d rounding-pair channels lie within 1/64 of an F ulp of a step", what,
+                           rounding_near));
+      end
+      rounding_near = 0;
+      rounding_far = 0;
+    endtask
 
     task test_norm();
       job_t job;
@@ -853,10 +1042,14 @@ package tmu_tb_bench_pkg;
       apb_write_refused(ADDR_EPSILON, 32'h0000_0000);
       apb_check(ADDR_EPSILON, EPSILON_RESET);
 
-      vif.note("norm: five pairs with reset gamma, beta and epsilon");
+      vif.note("norm: fifteen pairs with reset gamma, beta and epsilon");
       kinds = '{PAIR_PRODUCTS, PAIR_VAR_CARRY, PAIR_ZERO, PAIR_MEAN_4096, PAIR_VAR_CARRY, PAIR_PRODUCTS,
                 PAIR_VAR_CARRY, PAIR_CONSTANT, PAIR_VAR_CARRY};
+      for (int p = 0; p < ROUNDING_PAIRS; p++) begin
+        kinds.push_back(PAIR_ROUNDING);
+      end
       make_pass1_job(job, kinds);
+      note_rounding_pairs("norm job 1");
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
       vif.me_hold = 1'b0;
       vif.in_hold = 1'b0;
@@ -889,7 +1082,11 @@ package tmu_tb_bench_pkg;
       for (int p = 0; p < NORM_RANDOM_PAIRS; p++) begin
         kinds.push_back(random_range(0, 9) < 7 ? PAIR_PRODUCTS : random_range(0, 9) < 5 ? PAIR_WIDE : PAIR_NEGATIVE);
       end
+      for (int p = 0; p < ROUNDING_PAIRS; p++) begin
+        kinds.push_back(PAIR_ROUNDING);
+      end
       make_pass1_job(job, kinds);
+      note_rounding_pairs("norm job 4");
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
       run_job(job, "norm job 4");
 
@@ -932,6 +1129,26 @@ package tmu_tb_bench_pkg;
     endtask
 
     // TEST: NAN
+    // Sums of under 32 units of 2^-18 (results below 2^-13) give the tile's FP32 normalizer its
+    // longest shifts.
+    function void note_small_results(input string what);
+      int below;
+      int zero;
+      below = 0;
+      zero = 0;
+      for (int index = 0; index < 128 * 128; index++) begin
+        if (out_plane[index / 128][index % 128][30:0] == 0) begin
+          zero++;
+        end else if (out_plane[index / 128][index % 128][30:23] < 8'(127 - 13)) begin
+          below++;
+        end
+      end
+      vif.note($sformatf("%s: %0d results below 2^-13 and %0d zero", what, below, zero));
+      if (below < 1000) begin
+        vif.fail($sformatf("%s: only %0d results below 2^-13", what, below));
+      end
+    endfunction
+
     task test_nan();
       job_t job;
       int kinds [$];
@@ -958,6 +1175,11 @@ package tmu_tb_bench_pkg;
       if (vif.me_taken != me_goal) begin
         vif.fail($sformatf("nan: %0d me_ beats taken, expected %0d", vif.me_taken, me_goal));
       end
+
+      vif.note("nan: one outgoing channel of E4M3 subnormal codes and zeros, sums of a few units or none");
+      make_pass0_job(job, 1'b0, 1, DATA_TINY);
+      note_small_results("nan");
+      run_job(job, "nan subnormal pass 0");
 
       vif.note("nan: pass 1 with NaN and infinite raw products and a NaN gate logit");
       kinds = '{PAIR_PRODUCTS, PAIR_NAN, PAIR_INFINITY, PAIR_NAN_GATE, PAIR_PRODUCTS};

@@ -44,6 +44,7 @@ package tmu_tb_pkg;
   // PASS 0 DATA KINDS
   localparam int DATA_PLAIN   = 0;
   localparam int DATA_SPECIAL = 1;   // NaN, infinities, zeros, subnormals and overflow
+  localparam int DATA_TINY    = 2;   // zeros and E4M3 subnormal codes only
 
   // PASS 1 PAIR KINDS
   localparam int PAIR_PRODUCTS  = 0;   // raw products of random operands
@@ -56,6 +57,7 @@ package tmu_tb_pkg;
   localparam int PAIR_INFINITY  = 7;
   localparam int PAIR_NAN_GATE  = 8;
   localparam int PAIR_VAR_CARRY = 9;   // variance rounds up to a power of two
+  localparam int PAIR_ROUNDING  = 10;  // each logit puts the output next to a BF16 rounding step
 
   // one job as the bench sees it
   typedef struct packed {
