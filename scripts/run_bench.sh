@@ -1,13 +1,13 @@
 #!/bin/bash
 # Builds one of the project's unit benches in Verilator and runs it; passes only on BENCH PASS as the last line.
-# usage: scripts/run_bench.sh FILES.f TOP [plusargs...]
+# usage: scripts/run_bench.sh FILES.f TOP [plusargs...]; BENCH_DIR moves the build from build/units/TOP
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 list=$1
 top=$2
 shift 2
-out=build/units/$top
+out=${BENCH_DIR:-build/units/$top}
 mkdir -p "$out"
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 \
