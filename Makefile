@@ -73,6 +73,7 @@ include tests/xprop/xprop.mk
 -include tests/bist/bist.mk
 -include tests/collar/collar.mk
 -include tests/scan_reach/reach.mk
+-include tb/bench.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command is 'make ci'. Each step fails the run on its own.
