@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 EDGES = ("north", "east", "south", "west")
@@ -121,9 +122,9 @@ def main():
 
     title = f"{args.macro} pins"
     lines = [title, "=" * len(title), ""]
-    lines += [f"Read from {args.lef}. The outline is {size[0]:g} x {size[1]:g} um with its origin at the",
-              "south-west corner. Positions are pin centres in um, along x on the north and south",
-              "edges and along y on the east and west edges.", ""]
+    lines += textwrap.wrap(f"Read from {args.lef}. The outline is {size[0]:.3f} x {size[1]:.3f} um with its "
+                           "origin at the south-west corner. Positions are pin centres in um, along x on the "
+                           "north and south edges and along y on the east and west edges.", 88) + [""]
     lines += rst_table(("edge", "pin", "bits", "layer", "position"), body)
 
     # SUPPLY PINS
