@@ -508,25 +508,30 @@ package tmu_tb_bench_pkg;
       gate_table_full = 1'b1;
     endfunction
 
-    // drain steps 1 to 4 of every channel, as the model forms them
-    function void drain_w2(input fp32_row_t x, input bf16_row_t gamma, input bf16_row_t beta, output f_t w2 [128]);
+    // drain steps 1 and 2 of every channel, as the model forms them
+    function void drain_u(input fp32_row_t x, output f_t u [128]);
       logic signed [127:0] sum1;
       logic signed [127:0] sum2;
       logic signed [127:0] first;
       logic signed [127:0] centred;
       f_t rstd;
       f_t t;
-      f_t u;
-      f_t w1;
       m_norm_sums(x, sum1, sum2);
       rstd = m_rsqrt(m_norm_ve_sums(sum1, sum2, epsilon_value));
       first = 128'(signed'(m_fp32_to_fixed(x[0])));
       for (int c = 0; c < 128; c++) begin
         centred = 128 * (128'(signed'(m_fp32_to_fixed(x[c]))) - first) - sum1;
         t = m_f_round(centred < 0, centred < 0 ? -centred : centred, -25);
-        u = m_f_mul(t, rstd);
-        w1 = m_f_mul(u, m_bf16_to_f(gamma[c]));
-        w2[c] = m_f_add(w1, m_bf16_to_f(beta[c]));
+        u[c] = m_f_mul(t, rstd);
+      end
+    endfunction
+
+    // steps 3 and 4
+    function void drain_w2(input fp32_row_t x, input bf16_row_t gamma, input bf16_row_t beta, output f_t w2 [128]);
+      f_t u [128];
+      drain_u(x, u);
+      for (int c = 0; c < 128; c++) begin
+        w2[c] = m_f_add(m_f_mul(u[c], m_bf16_to_f(gamma[c])), m_bf16_to_f(beta[c]));
       end
     endfunction
 
@@ -631,10 +636,18 @@ package tmu_tb_bench_pkg;
       end
     endfunction
 
+    fp32_row_t held_x;
+    bf16_row_t held_gate;
+
     function void make_pair_values(input int kind, output fp32_row_t x, output bf16_row_t gate);
       longint offset;
       int special;
       fp32_t shared;
+      if (kind == PAIR_HELD) begin
+        x = held_x;
+        gate = held_gate;
+        return;
+      end
       shared = random_product();
       for (int c = 0; c < 128; c++) begin
         gate[c] = random_logit(DATA_PLAIN);
@@ -1017,6 +1030,54 @@ package tmu_tb_bench_pkg;
       apb_check(ADDR_EPSILON, epsilon_value);
     endtask
 
+    // W1 CARRY
+    // A pair is drawn, and for each channel whose u allows it a gamma is written whose product
+    // with u rounds up to the next power of two in drain step 3: the exact product of the 16-bit
+    // and 8-bit significands lies within half an F ulp (64) below 2^23. Only one gamma puts a
+    // given u there, if any does, so random gammas reach it about once in 100,000 channels.
+    // The tally is a member cleared by a method call, for the reason given at the resets test.
+    int carry_channels = 0;
+
+    function void clear_carry_channels();
+      carry_channels = 0;
+    endfunction
+
+    task hold_gamma_carry_pair();
+      f_t u [128];
+      f_t w1;
+      bf16_t gamma;
+      longint product;
+      int n;
+      clear_carry_channels();
+      for (int attempt = 0; attempt < 40 && carry_channels == 0; attempt++) begin
+        make_pair_values(PAIR_PRODUCTS, held_x, held_gate);
+        drain_u(held_x, u);
+        for (int c = 0; c < 128; c++) begin
+          if (u[c].zero) begin
+            continue;
+          end
+          for (int g = 128; g < 256; g++) begin
+            product = longint'(u[c].significand) * longint'(g);
+            if (product >= (longint'(1) << 23) - 64 && product < (longint'(1) << 23)) begin
+              gamma = bf16_pack(random32() % 2 == 1, 126 + random_range(0, 1), 7'(g));
+              w1 = m_f_mul(u[c], m_bf16_to_f(gamma));
+              if (w1.significand == 16'h8000) begin
+                n = c / 2;
+                apb_write(ADDR_GAMMA + 12'(4 * n),
+                          c % 2 == 1 ? {gamma, gamma_word[n][15:0]} : {gamma_word[n][31:16], gamma});
+                carry_channels++;
+                break;
+              end
+            end
+          end
+        end
+      end
+      vif.note($sformatf("norm: %0d channels of the held pair carry in drain step 3", carry_channels));
+      if (carry_channels == 0) begin
+        vif.fail("norm: no drawn pair lets a gamma carry w1 to a power of two");
+      end
+    endtask
+
     localparam int NORM_RANDOM_PAIRS = 360;
     localparam int ROUNDING_PAIRS = 6;
 
@@ -1073,6 +1134,13 @@ package tmu_tb_bench_pkg;
       make_pass1_job(job, kinds);
       set_flows(FLOW_FULL, FLOW_RANDOM, FLOW_FULL, 60);
       run_job(job, "norm job 3");
+
+      vif.note("norm: gammas chosen so that w1 rounds up to a power of two, one pair");
+      hold_gamma_carry_pair();
+      kinds = '{PAIR_HELD};
+      make_pass1_job(job, kinds);
+      set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
+      run_job(job, "norm w1 carry job");
 
       // Results that sit next to a rounding boundary are rare, so this job is long.
       vif.note("norm: programmed gamma and beta again, many random pairs");

@@ -58,6 +58,7 @@ package tmu_tb_pkg;
   localparam int PAIR_NAN_GATE  = 8;
   localparam int PAIR_VAR_CARRY = 9;   // variance rounds up to a power of two
   localparam int PAIR_ROUNDING  = 10;  // each logit puts the output next to a BF16 rounding step
+  localparam int PAIR_HELD      = 11;  // values set by the bench before the job
 
   // one job as the bench sees it
   typedef struct packed {
