@@ -5,25 +5,16 @@ import itertools
 import re
 import sys
 import time
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 
 import liberty_cells
 import scan_chains
 
-# The collar rule, read against rtl/tmu_collar.sv. With every collar's BIST select
-# held at its functional value (0, as in the func sign-off mode), each path from a
-# functional source to a functional SRAM input is followed through the gates that
-# still pass it. Buffers and inverters do not count. A cell on the path is
-#   a merge, if a side input depends on BIST data (a BIST bus register other than
-#     the select): the OR half of the collar's 2:1 multiplexer, or all of it in one
-#     AO/OA/AOI/OAI cell;
-#   a gate, if its side inputs depend on the select and on nothing else: the AND
-#     half of a multiplexer that synthesis built from two cells.
-# A cell whose side inputs mix functional signals with the select is functional
-# logic that the select was folded into, and does not count. One multiplexer level
-# is at most one merge and one gate. A path fails with a second merge or a second
-# gate, or if it starts at a register inside the SRAM's own wrapper, which the
-# collar would have added.
+# Every collar's BIST select is held at 0, as in the func mode, and each functional
+# path into an SRAM input is followed through the cells that still pass it. Buffers
+# and inverters never count. Other cells are classed by their side inputs: a merge
+# takes BIST data (a BIST bus register other than the select), a gate takes the
+# select alone, and a folded cell mixes the select with functional signals.
 
 
 class CheckError(Exception):
@@ -203,6 +194,35 @@ class Level:
         return self.find(bits[0])
 
 
+# THE RULE
+# One multiplexer level is one merge on every path, with at most one gate ahead of it
+# on a data path (the AND half of a two-cell multiplexer). A select path may pass two
+# gates: where a functional multiplexer is folded into the collar's, each leg's
+# select is gated with the BIST select, and synthesis may derive one leg from the
+# other (NOR2 of the gated select and the BIST select). No gate or folded cell may
+# follow the merge.
+DATA_GATES = 1
+SELECT_GATES = 2
+
+Path = namedtuple("Path", "merges decode late kind cells")
+
+
+def bound(kind):
+    return SELECT_GATES if kind == "select" else DATA_GATES
+
+
+def registers(path):
+    return sum(1 for cell in path.cells if cell[2] == "register")
+
+
+def rank(path):
+    return (registers(path), path.merges, path.late, path.decode - bound(path.kind), path.decode, len(path.cells))
+
+
+def failing(path):
+    return registers(path) > 0 or path.merges > 1 or path.late > 0 or path.decode > bound(path.kind)
+
+
 # TRACE
 class Trace:
     def __init__(self, level, select, bist):
@@ -308,8 +328,7 @@ class Trace:
             self.depends[current] = frozenset(kinds)
         return self.depends[net]
 
-    # Worst functional path into a net, as records of (merges, gates, cells, source),
-    # kept for the most merges, the most gates and the most collar cells in all.
+    # Worst path from every functional source into a net, as a dict of source to Path.
     def worst(self, net, wrapper):
         key = (net, wrapper)
         if key in self.paths:
@@ -348,7 +367,7 @@ class Trace:
             self.untraced.append(f"net {net} has no driver")
             return None
         if entry[0] == "port":
-            return {"merge": (0, 0, (), entry[1]), "gate": (0, 0, (), entry[1]), "total": (0, 0, (), entry[1])}
+            return {entry[1]: Path(0, 0, 0, None, ())}
         _, index, pin = entry
         master, name, pins = self.level.module.instances[index]
         cell = self.level.cells[master]
@@ -356,11 +375,27 @@ class Trace:
             return None
         if cell.kind == "logic" and master not in self.level.boxes:
             return None
-        record = (0, 0, (), name)
+        cells = ()
         if cell.kind in ("flop", "latch", "state") and wrapper and name.startswith(wrapper):
             # A register inside the collar counts as an extra cycle on the pin.
-            record = (0, 0, ((name, master, "register"),), name)
-        return {"merge": record, "gate": record, "total": record}
+            cells = ((name, master, "register"),)
+        return {name: Path(0, 0, 0, None, cells)}
+
+    def role(self, logic, pins, pin):
+        if logic.identity:
+            return None
+        side = set()
+        for q in logic.names:
+            m = self.level.input_net(pins, q)
+            if q != pin and m is not None and m not in ("1'b0", "1'b1"):
+                side |= self.dependence(m)
+        if "data" in side:
+            return "merge"
+        if side == {"select"}:
+            return "gate"
+        if "select" in side:
+            return "folded"
+        return None
 
     def combine(self, net, wrapper):
         master, name, pins, pin, cell = self.cell_of(net)
@@ -371,60 +406,61 @@ class Trace:
             if n is not None and n not in self.constant:
                 self.value(n)
                 known[p] = self.known(pins, p)
-        best = None
+
+        entries = []
         for p in logic.names:
             n = self.level.input_net(pins, p)
             if n is None or n in ("1'b0", "1'b1"):
                 continue
             inner = self.paths.get((n, wrapper))
-            if inner is None or not logic.passes(p, known):
-                continue
-            role = None
-            if not logic.identity:
-                side = set()
-                for q in logic.names:
-                    m = self.level.input_net(pins, q)
-                    if q != p and m is not None and m not in ("1'b0", "1'b1"):
-                        side |= self.dependence(m)
-                if "data" in side:
-                    role = "merge"
-                elif side == {"select"}:
-                    role = "gate"
-            step = ((name, master, role),) if role else ()
-            candidate = {}
-            for goal, record in inner.items():
-                merges, gates, cells, source = record
-                candidate[goal] = (merges + (role == "merge"), gates + (role == "gate"), cells + step, source)
-            if best is None:
-                best = candidate
-                continue
-            for goal in best:
-                if self.rank(goal, candidate[goal]) > self.rank(goal, best[goal]):
-                    best[goal] = candidate[goal]
+            if inner and logic.passes(p, known):
+                entries.append((self.role(logic, pins, p), inner))
+        if not entries:
+            return None
+        if len(entries) == 1 and entries[0][0] is None:
+            return entries[0][1]
+
+        # A source that reaches a merge on two or more of its inputs steers the legs,
+        # so it is a select of that multiplexer; any other source is its data.
+        reach = defaultdict(int)
+        for role, inner in entries:
+            if role == "merge":
+                for source in inner:
+                    reach[source] += 1
+
+        best = {}
+        for role, inner in entries:
+            for source, path in inner.items():
+                merges, decode, late, kind, cells = path
+                if role == "merge":
+                    merges += 1
+                    kind = kind or ("select" if reach[source] > 1 else "data")
+                elif role == "gate" and merges == 0:
+                    decode += 1
+                elif role in ("gate", "folded") and merges > 0:
+                    late += 1
+                if role in ("merge", "gate") or (role == "folded" and merges > 0):
+                    cells = cells + ((name, master, role),)
+                candidate = Path(merges, decode, late, kind, cells)
+                if source not in best or rank(candidate) > rank(best[source]):
+                    best[source] = candidate
         return best
 
-    @staticmethod
-    def rank(goal, record):
-        merges, gates, cells, source = record
-        registers = sum(1 for c in cells if c[2] == "register")
-        if goal == "merge":
-            return (registers, merges, gates)
-        if goal == "gate":
-            return (registers, gates, merges)
-        return (registers, merges + gates, merges)
 
-
-def failing(record):
-    merges, gates, cells, source = record
-    return merges > 1 or gates > 1 or any(c[2] == "register" for c in cells)
-
-
-def describe(record):
-    merges, gates, cells, source = record
-    if not cells:
+# REPORT
+def describe(source, path):
+    if not path.cells:
         return f"from {source}: no collar cell"
-    chain = ", ".join(f"{name} ({master}, {role})" for name, master, role in reversed(cells))
-    return f"from {source}: {merges} merge, {gates} gate: {chain}"
+    kind = f" ({path.kind})" if path.kind else ""
+    chain = ", ".join(f"{name} ({master}, {role})" for name, master, role in reversed(path.cells))
+    return f"from {source}{kind}: {path.merges} merge, {path.decode} gate ahead, {path.late} after: {chain}"
+
+
+def worst_of(paths, kinds=None):
+    chosen = sorted((source, path) for source, path in paths.items() if kinds is None or path.kind in kinds)
+    if not chosen:
+        return None
+    return max(chosen, key=lambda item: (failing(item[1]), rank(item[1])))
 
 
 # MAIN
@@ -490,27 +526,43 @@ def main():
                 results.append((label, paths))
 
     failures = []
+    allowed = []
+    shapes = defaultdict(int)
     for label, paths in results:
-        bad = [paths[goal] for goal in ("merge", "gate", "total") if failing(paths[goal])]
-        if bad:
-            failures.append((label, bad[0]))
+        source, path = worst_of(paths)
+        if failing(path):
+            failures.append((label, source, path))
+        selects = [p for p in paths.values() if p.kind == "select"]
+        if not failing(path) and any(p.decode > DATA_GATES for p in selects):
+            allowed.append(label)
+        data = max((p.decode for p in paths.values() if p.kind != "select"), default=0)
+        select = max((p.decode for p in selects), default=0)
+        late = max(p.late for p in paths.values())
+        shapes[(max(p.merges for p in paths.values()), data, select, late)] += 1
 
     if args.report:
         with open(args.report, "w") as handle:
             for label, paths in results:
-                handle.write(f"{label}: {describe(paths['total'])}\n")
+                source, path = worst_of(paths)
+                line = f"{label}: {describe(source, path)}"
+                decode = worst_of(paths, ("select",))
+                if decode is not None and decode[0] != source:
+                    line += f"; select {describe(*decode)}"
+                handle.write(line + "\n")
 
-    counts = defaultdict(int)
-    for label, paths in results:
-        merges, gates, cells_on, source = paths["total"]
-        counts[(merges, gates)] += 1
-    spread = ", ".join(f"{n} with {m} merge and {g} gate" for (m, g), n in sorted(counts.items()))
-    worst = max(results, key=lambda r: Trace.rank("total", r[1]["total"]), default=None)
-    print(f"{args.level}: {len(srams)} SRAMs, {len(results)} pins traced: {spread or 'none'}")
+    print(f"{args.level}: {len(srams)} SRAMs, {len(results)} pins traced "
+          f"(merges, data gates, select gates, cells after the merge):")
+    for (merges, data, select, late), count in sorted(shapes.items()):
+        print(f"{args.level}:   {count} pins at ({merges}, {data}, {select}, {late})")
+    listed = ", ".join(allowed[:8]) + (" ..." if len(allowed) > 8 else "")
+    print(f"{args.level}: {len(allowed)} pins accepted under the decode allowance "
+          f"({SELECT_GATES} select gates ahead of the merge){': ' + listed if allowed else ''}")
+    worst = max(((label, *worst_of(paths)) for label, paths in results),
+                key=lambda item: (failing(item[2]), rank(item[2])), default=None)
     if worst is not None:
-        print(f"{args.level}: worst pin {worst[0]} {describe(worst[1]['total'])}")
-    for label, record in failures:
-        print(f"  FAIL {label} {describe(record)}")
+        print(f"{args.level}: worst pin {worst[0]} {describe(worst[1], worst[2])}")
+    for label, source, path in failures:
+        print(f"  FAIL {label} {describe(source, path)}")
     for problem in problems:
         print(f"  UNTRACED {problem}")
     verdict = "FAIL" if failures or problems else "pass"

@@ -8,12 +8,34 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from edit_netlist import instance_span, pin_span  # noqa: E402
 
 
+def span(text, instance, pin):
+    # PIN[BIT] picks one element of a bus connection, written most significant first.
+    bit = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+    if bit is None:
+        return pin_span(text, instance, pin)
+    start, end = pin_span(text, instance, bit.group(1))
+    joined = text[start:end].strip()
+    if not (joined.startswith("{") and joined.endswith("}")):
+        sys.exit(f"plant_cells: {instance}.{bit.group(1)} is not a list of nets")
+    opening = text.index("{", start)
+    elements = []
+    position = opening + 1
+    for piece in text[opening + 1:text.rindex("}", start, end)].split(","):
+        head = position + len(piece) - len(piece.lstrip())
+        elements.append((head, head + len(piece.strip())))
+        position += len(piece) + 1
+    index = len(elements) - 1 - int(bit.group(2))
+    if index < 0 or ":" in text[elements[index][0]:elements[index][1]]:
+        sys.exit(f"plant_cells: cannot find {instance}.{pin}")
+    return elements[index]
+
+
 def resolve(text, reference):
     # INSTANCE:PIN names the net on a pin of a cell that is already there.
     if ":" not in reference:
         return reference
     name, pin = reference.rsplit(":", 1)
-    start, end = pin_span(text, name, pin)
+    start, end = span(text, name, pin)
     return text[start:end].strip()
 
 
@@ -36,7 +58,8 @@ def main():
 
     # A case line is 'cell MASTER NAME PIN=NET...', 'insert MASTER NAME INSTANCE PIN
     # THROUGH OUTPUT PIN=NET...' (the new cell takes over the pin's net on THROUGH and
-    # drives the pin from OUTPUT) or 'expect CELL', which the run script reads.
+    # drives the pin from OUTPUT), 'connect INSTANCE PIN NET' (the pin leaves its net
+    # for NET) or 'expect CELL', which the run script reads.
     cells, wires, edits = [], [], 0
     with open(case) as handle:
         for line in handle:
@@ -53,13 +76,20 @@ def main():
                 cells.append(f" {master} {name} ({', '.join(joined)});")
             elif words[0] == "insert" and len(words) >= 7:
                 master, name, instance, pin, through, output = words[1:7]
-                start, end = pin_span(text, instance, pin)
+                start, end = span(text, instance, pin)
                 old = text[start:end].strip()
                 new = re.sub(r"\W", "_", name.lstrip("\\")) + "_out"
                 wires.append(new)
                 text = text[:start] + new + text[end:]
                 joined = connections(text, words[7:]) + [f".{through}({old})", f".{output}({new})"]
                 cells.append(f" {master} {name} ({', '.join(joined)});")
+            elif words[0] == "connect" and len(words) == 4:
+                instance, pin, net = words[1:4]
+                net = resolve(text, net)
+                if not re.search(r"\b" + re.escape(net) + r"\b", text) and net not in wires:
+                    wires.append(net)
+                start, end = span(text, instance, pin)
+                text = text[:start] + net + text[end:]
             else:
                 sys.exit(f"plant_cells: cannot read '{line.strip()}'")
             edits += 1
