@@ -161,13 +161,27 @@ foreach {clock first last} $scan_groups {
     if {[llength $chain] == 0} {
       continue
     }
-    set in_pin [$block findBTerm "$scan_in_port\[$bit\]"]
-    lassign [$in_pin getFirstPinLocation] ok px py
-    lassign [[lindex $chain 0] getLocation] x0 y0
-    lassign [[lindex $chain end] getLocation] x1 y1
-    if {abs($x1 - $px) + abs($y1 - $py) < abs($x0 - $px) + abs($y0 - $py)} {
-      set chain [lreverse $chain]
+    # The run is closed into a ring and cut where its head lies nearest the scan
+    # input and its tail nearest the scan output. Neighbours on the curve lie
+    # close together, so both ends stay near the pins, and the ring's closing link
+    # costs one wire across the run.
+    lassign [[$block findBTerm "$scan_in_port\[$bit\]"] getFirstPinLocation] ok in_x in_y
+    lassign [[$block findBTerm "$scan_out_port\[$bit\]"] getFirstPinLocation] ok out_x out_y
+    set size [llength $chain]
+    set best_cost -1
+    foreach direction {forward reverse} {
+      set ring [expr {$direction eq "forward" ? $chain : [lreverse $chain]}]
+      for {set k 0} {$k < $size} {incr k} {
+        lassign [[lindex $ring $k] getLocation] hx hy
+        lassign [[lindex $ring [expr {($k + $size - 1) % $size}]] getLocation] tx ty
+        set cost [expr {abs($hx - $in_x) + abs($hy - $in_y) + abs($tx - $out_x) + abs($ty - $out_y)}]
+        if {$best_cost < 0 || $cost < $best_cost} {
+          set best_cost $cost
+          set best [concat [lrange $ring $k end] [lrange $ring 0 [expr {$k - 1}]]]
+        }
+      }
     }
+    set chain $best
 
     # A synchronizer's first stage must not drive the scan output.
     set tail [llength $chain]

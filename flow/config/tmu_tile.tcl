@@ -27,6 +27,11 @@ set supply_pin_layer M6
 set place_density 0.70
 set setup_margin 10           ;# ps kept in hand for the tree and the routes
 
+# CLOCK TREE
+# Both buffer SRAMs hang on their own buffers. On the nearest register leaf they
+# added 50 fF to 18 operand registers and slowed its routed slew to 89 ps at TT.
+set sram_clock_buffer 1
+
 # SCAN
 set scan_max_length 350
 set scan_groups {clk 0 27}         ;# clock, first and last chain
