@@ -39,11 +39,11 @@ if {![info exists ::env(TMU_VIEW)]} {
 set_load 4 [all_outputs]
 
 # Every functional port is registered inside. Inputs may arrive 560 ps after
-# the mean clock, as at the tiles. Outputs leave 400 ps outside for the wire
-# down the east side to the output FIFO.
+# the mean clock, as at the tiles. Outputs leave 440 ps outside, the top's worst
+# (the gate request, 413 ps in flat timing) with 27 ps kept for its next layout.
 set outside [at_mean_arrival clk]
 set input_budget 560
-set output_budget 400
+set output_budget 440
 
 # RAW PRODUCTS AND CREDITS
 set raw_inputs [get_ports -filter "direction == input" raw_*]

@@ -38,28 +38,37 @@ if {![info exists ::env(TMU_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
-# Every functional port is registered inside. Inputs may arrive 560 ps after
-# the mean clock, which is the near tile fed through the crossbar. Outputs leave
-# 280 ps outside, which is the far tile's input register across the channel.
+# Every functional port is registered inside. Each budget is the top's worst
+# copy in flat timing with at least 7 ps kept, and the top's repair holds its
+# side to it.
 set outside [at_mean_arrival clk]
 set input_budget 560
 set output_budget 280
 
 # BROADCAST AND ROW LOAD
-set_input_delay {*}$outside -max $input_budget [get_ports {bc_in_* ld_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {bc_in_* ld_in_*}]
+# The near tiles take the broadcast data through the crossbar's select tree, and
+# the row load data after it.
+set_input_delay {*}$outside -max 650 [get_ports bc_in_data*]
+set_input_delay {*}$outside -max 600 [get_ports ld_in_data*]
+set_input_delay {*}$outside -max $input_budget [get_ports {bc_in_first bc_in_last bc_in_valid bc_in_rd_* ld_in_addr* ld_in_buf ld_in_tile* ld_in_valid}]
+# Every copy's data arrives at least 32 ps after the mean clock at FF (a far
+# tile's, from the near tile's forwarding register), so 20 ps are given to hold
+# and the data pins take no hold buffers.
+set_input_delay {*}$outside -min 20 [get_ports {bc_in_data* ld_in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {bc_in_first bc_in_last bc_in_valid bc_in_rd_* ld_in_addr* ld_in_buf ld_in_tile* ld_in_valid}]
 set_output_delay {*}$outside -max $output_budget [get_ports {bc_out_* ld_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {bc_out_* ld_out_*}]
 
 # RESULTS
-set_output_delay {*}$outside -max $output_budget [get_ports res_*]
+# Results and fail flags cross the middle channel to the top's registers.
+set_output_delay {*}$outside -max 420 [get_ports res_*]
 set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # BIST
 set bist_inputs [get_ports -filter "direction == input" bist_*]
 set_input_delay {*}$outside -max $input_budget $bist_inputs
 set_input_delay {*}$outside -min 0 $bist_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports bist_fail*]
+set_output_delay {*}$outside -max 380 [get_ports bist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports bist_fail*]
 
 # CONTROL
@@ -67,11 +76,13 @@ set_input_delay {*}$outside -max $input_budget [get_ports {rst tile_id* fwd_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst tile_id* fwd_en}]
 
 # SCAN
-# The chain ends take half the tester period while shifting. In the other
-# modes they still connect to registers, and take 40% of the period,
-# which leaves the top room for its wire to the pins.
-set scan_budget [expr {($mode eq "shift" ? 0.5 : 0.4) * $period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+# While shifting, the top's strings to the far tiles take most of half the
+# tester period, so the pins take 55% on either side. In the other modes the
+# ends still reach registers, and the top's strings to the south edge take 61%
+# of the period at the inputs and 72% at the outputs.
+set scan_in_share [expr {$mode eq "shift" ? 0.55 : 0.61}]
+set scan_out_share [expr {$mode eq "shift" ? 0.55 : 0.72}]
+set_input_delay {*}$outside -max [expr {$scan_in_share * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {$scan_out_share * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

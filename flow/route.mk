@@ -27,8 +27,11 @@ route_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flo
   PLACED_DB=$(abspath $(call route_placed,$(1)))
 
 # The top's tree reads the partitions' clock latency from their final figures.
+# Its repairs hold the partitions' pins to their port budgets.
 route_block_inputs = $(call pnr_views,$(1)) \
-  $(if $(filter cts,$(2)),flow/partition_clocks.tcl $(foreach b,$(PNR_BLOCKS_$(1)),$(ROUTE_BUILD)/$(b)/final/metrics.txt))
+  $(if $(filter cts,$(2)),flow/partition_clocks.tcl) \
+  $(if $(PNR_BLOCKS_$(1)),flow/partition_budgets.tcl \
+    $(foreach b,$(PNR_BLOCKS_$(1)),signoff/$(b).toml $(ROUTE_BUILD)/$(b)/final/metrics.txt))
 
 define route_stage
 $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha: $(call route_input,$(1),$(2)) $(call pnr_sdc,$(1)) \

@@ -48,6 +48,11 @@ proc load_routed_stage {db} {
   set_wire_rc -clock -layer M5
 }
 
+# PARTITION PORT BUDGETS
+if {[llength $::env(BLOCKS)]} {
+  source $::env(FLOW_DIR)/partition_budgets.tcl
+}
+
 # MODES
 # Func holds the collar selects and the test controls by case analysis, so nets
 # behind them are neither timed nor checked for slew there. Electrical repair runs
@@ -75,6 +80,9 @@ proc repair_electrical {} {
 proc repair_modes {setup_margin hold_margin args} {
   foreach mode {func bist} {
     read_mode_sdc $mode
+    if {[llength $::env(BLOCKS)]} {
+      apply_partition_budgets $mode
+    }
     repair_timing -setup -setup_margin $setup_margin {*}$args
   }
   foreach mode {func bist} {

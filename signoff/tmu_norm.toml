@@ -12,26 +12,26 @@ gds = "build/tmu_norm/final/tmu_norm.gds"
 [[timing.port]]
 name = "raw_*"
 input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "gate_*"
 input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "bist_*"
 input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "rst"

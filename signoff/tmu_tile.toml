@@ -10,6 +10,14 @@ gds = "build/tmu_tile/final/tmu_tile.gds"
 # Every functional port is registered inside; the budgets are derived in the plan
 # (Partition port budgets).
 [[timing.port]]
+name = "bc_in_data*"
+input_ns = [0.020, 0.650]
+
+[[timing.port]]
+name = "ld_in_data*"
+input_ns = [0.020, 0.600]
+
+[[timing.port]]
 name = "bc_in_*"
 input_ns = [0.0, 0.560]
 
@@ -27,12 +35,12 @@ output_ns = [0.0, 0.280]
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.280]
+output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "bist_*"
 input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.280]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "rst"
@@ -49,22 +57,22 @@ input_ns = [0.0, 0.560]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_pct = [0, 50]
+input_pct = [0, 55]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_pct = [0, 50]
+output_pct = [0, 55]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
-input_pct = [0, 40]
+input_pct = [0, 61]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_pct = [0, 40]
+output_pct = [0, 72]
 
 [[timing.port]]
 name = "*"

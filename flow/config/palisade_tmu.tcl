@@ -42,17 +42,18 @@ set supply_pin_layer M9
 set place_density 0.65
 
 # Boundary registers beside the partition pins that they serve, as the plan's port
-# budgets assume (flow/fences.tcl): each tile's result register in the middle
-# channel at its res_ pins, the gate data pipe spread along the south strip with
-# its last stage at norm's gate_data pins, and norm's read data register at its
-# cfg_rdata pins.
+# budgets assume (flow/fences.tcl): each tile's result register and BIST fail
+# flags in the middle channel at its res_ pins, the gate data pipe spread along
+# the south strip with its last stage at norm's gate_data pins, and norm's read
+# data register at its cfg_rdata pins.
 set res_q {^u_dma\.res_data_q\[(\d+)\]}
 set res_v {^u_dma\.res_valid_q\[(\d+)\]}
+set fail {^part_fail_q\[(\d+)\]}
 set place_fences [list \
-  res_tile0 [list [list $res_q 0 31] [list $res_v 0 0]]   u_tile0 south res_* 4.5 \
-  res_tile1 [list [list $res_q 32 63] [list $res_v 1 1]]  u_tile1 south res_* 4.5 \
-  res_tile2 [list [list $res_q 64 95] [list $res_v 2 2]]  u_tile2 north res_* 4.5 \
-  res_tile3 [list [list $res_q 96 127] [list $res_v 3 3]] u_tile3 north res_* 4.5 \
+  res_tile0 [list [list $res_q 0 31] [list $res_v 0 0] [list $fail 0 1]]     u_tile0 south res_* 4.5 \
+  res_tile1 [list [list $res_q 32 63] [list $res_v 1 1] [list $fail 2 3]]    u_tile1 south res_* 4.5 \
+  res_tile2 [list [list $res_q 64 95] [list $res_v 2 2] [list $fail 4 5]]    u_tile2 north res_* 4.5 \
+  res_tile3 [list [list $res_q 96 127] [list $res_v 3 3] [list $fail 6 7]]   u_tile3 north res_* 4.5 \
   gate_data_0 {{{^u_gate_data_pipe\.stage_q\[0\]\[(\d+)\]} 0 63}} u_tile2 south {0.3 0.9} 6 \
   gate_data_1 {{{^u_gate_data_pipe\.stage_q\[1\]\[(\d+)\]} 0 63}} u_norm south gate_data* 6 \
   norm_rdata {{{^norm_cfg_rdata_q\[(\d+)\]} 0 31}} u_norm west cfg_rdata* 5 \
@@ -61,6 +62,9 @@ set place_fences [list \
 # CLOCK TREE
 set sram_clock_buffer 1            ;# each SRAM on a buffer of its own from a leaf's parent net
 set setup_margin 10
+
+# PARTITION PORT BUDGETS
+set partition_budget_margin 15     ;# ps kept inside each budget, for flat timing against the flow
 
 # SCAN
 set scan_max_length 350
