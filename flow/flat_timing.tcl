@@ -219,6 +219,24 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e9}
 }
 
+# In the hold runs only the inputs' earliest arrival is written, for the budgets'
+# lower ends.
+if {$check eq "min" && [dict size $instances]} {
+  set budget [open $out/ports.csv w]
+  puts $budget "instance,partition,port,direction,arrival_min_ps"
+  dict for {instance partition} $instances {
+    foreach pin [get_pins $instance/*] {
+      if {[get_full_name $pin] eq "$instance/clk" || [get_property $pin direction] ne "input"} continue
+      set values [lmap edge {rise fall} { get_property $pin arrival_min_$edge }]
+      set values [lmap value $values { expr {[finite $value] ? $value : [continue]} }]
+      set arrival [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : ""}]
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      puts $budget [join [list $instance $partition $port input $arrival] ,]
+    }
+  }
+  close $budget
+}
+
 if {$check eq "max" && [dict size $instances]} {
   # The top's setup uncertainty, read off its worst boundary path, turns a required
   # time into the output delay that a partition SDC would state.

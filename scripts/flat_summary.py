@@ -72,17 +72,50 @@ def load_budgets(specs):
     return budgets
 
 
-def port_budget(entries, port, direction, mode, period):
+def port_budget(entries, port, direction, mode, period, end=1):
     for entry in entries:
         if "modes" in entry and mode not in entry["modes"]:
             continue
         if not entry["regex"].match(port):
             continue
         if f"{direction}_ns" in entry:
-            return 1000.0 * entry[f"{direction}_ns"][1]
+            return 1000.0 * entry[f"{direction}_ns"][end]
         if f"{direction}_pct" in entry:
-            return period * entry[f"{direction}_pct"][1] / 100.0
+            return period * entry[f"{direction}_pct"][end] / 100.0
     return None
+
+
+# An input's earliest arrival after the partition's mean clock, in a hold run,
+# against the budget's lower end
+def min_budget_rows(folder, figures, budgets, mode, pending):
+    if not (folder / "ports.csv").exists():
+        yield f"flat:budget:*/min/{mode}", None, None, None, f"no ports.csv in {folder}", "FAIL"
+        return
+    period = float(figures["period_ps"])
+    groups = {}
+    for row in read_rows(folder / "ports.csv"):
+        if row["partition"] not in budgets:
+            continue
+        budget = port_budget(budgets[row["partition"]], row["port"], "input", mode, period, end=0)
+        if budget is None:
+            continue
+        group = groups.setdefault(row["instance"], {"ports": [], "untimed": 0})
+        if not row["arrival_min_ps"]:
+            group["untimed"] += 1
+            continue
+        used = float(row["arrival_min_ps"]) - float(figures[f"mean_clock_ps/{row['instance']}"])
+        group["ports"].append((used - budget, row["port"], used, budget))
+
+    for instance, group in sorted(groups.items()):
+        key = f"flat:budget:{instance}/input_min/{mode}"
+        ports = sorted(group["ports"])
+        if not ports:
+            yield key, None, None, 0, f"no timed port, {group['untimed']} untimed", status(key, True, pending)
+            continue
+        misses = [entry for entry in ports if entry[0] < 0]
+        margin, port, used, budget = ports[0]
+        detail = f"{port} {used:.1f} after the mean clock, at least {budget:.0f}; {len(ports)} timed, {group['untimed']} untimed"
+        yield key, margin, None, len(misses), detail, status(key, bool(misses), pending)
 
 
 # An input uses its arrival after the partition's mean clock. An output uses what
@@ -161,6 +194,8 @@ def run_rows(build, run, checks, budgets, pending):
 
     if "budget" in checks and check == "setup":
         yield from budget_rows(folder, figures, budgets, mode, pending)
+    if "budget" in checks and check == "hold":
+        yield from min_budget_rows(folder, figures, budgets, mode, pending)
 
     # Hold inside each copy against its partition timed alone in the same mode
     if "inside" in checks and check == "hold":
