@@ -75,6 +75,13 @@ include tests/xprop/xprop.mk
 -include tests/scan_reach/reach.mk
 -include tb/bench.mk
 
+# SIGN-OFF
+# Every level rebuilt and signed off whole, then the project's own checks. It runs
+# outside CI, for about five hours (scripts/signoff.sh gives the schedule).
+signoff:
+	scripts/signoff.sh
+.PHONY: signoff
+
 # CONTINUOUS INTEGRATION
 # The project's test command is 'make ci'. Each step fails the run on its own.
 CI_LEVELS_FUNCTION ?= palisade_tmu tmu_tile tmu_norm
