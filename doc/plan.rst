@@ -258,29 +258,63 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every functional partition port is registered inside, so on the partition
-side a port is one buffer and a short wire: an input needs about 70 ps from
-the pin to its register plus 30 ps of setup, and an output about 110 ps of
-clock-to-output plus 50 ps of buffer (ASAP7 SS, LVT flops). Times count from
-the mean clock arrival, which the top's tree matches at both levels.
+side a port is one buffer and a short wire. A budget is the time that the top
+may take outside the partition, counted from the partition's mean register
+clock (midway between early and late arrival): for an input the latest
+arrival at the pin, for an output the part of the period that the top uses
+after the pin. The partition is closed against it in its own SDC, and flat
+timing holds every pin of every copy to it in func, bist and shift, at SS for
+the upper end and at FF for the lower end.
 
-* Tile inputs, 560 ps. The latest arrival is at a near tile fed by the
-  crossbar: read register (about 110 ps), skew undo and transpose (250 ps) and
-  about 150 um of repeated wire (100 ps) arrive near 460 ps. A far tile gets
-  the same fields from the near tile's forwarding registers across the 12 um
-  channel, near 170 ps. 560 ps leaves the tile 266 ps from pin to register.
-* Tile outputs, 280 ps. ``bc_out_`` and ``ld_out_`` feed a far tile, which
-  accepts up to 560 ps, so after 5 ps of channel the near tile must deliver by
-  555 ps: an output delay of at least 271 ps, rounded to 280. ``res_`` and
-  ``bist_fail`` go to one top register in the middle channel.
-* Norm inputs 560 ps, outputs 400 ps. Norm results run down the east side to
-  the output FIFO: about 300 um of repeated wire (120 ps), the FIFO write
-  select (150 ps) and setup (30 ps), with 100 ps spare.
-* Hold: ``-min 0`` at every port, which gives no credit for the driver's
-  clock-to-output and keeps margin for the few picoseconds that flat timing
-  loses against a partition alone.
-* Scan: half the 10 ns tester period at the partitions against the top's 45%.
-  In func and bist the scan ports take 40% at the partitions and 10% at the
-  top, because the chains are not stitched before placement.
+A partition's timing view leaves the top whatever its inside paths do not
+use. The top's repair therefore holds each partition pin to its budget less
+15 ps (``flow/partition_budgets.tcl``), or it spends the partitions' spare
+time and its side drifts past the budget from one layout to the next: in
+route-top-8, without this, the tiles' row load data took 628 ps and a fail
+flag 469 ps.
+
+The budgets were derived from the worst copy in flat timing of route-top-7,
+where the top's side had not yet been held to any budget, and each keeps a
+margin for the top's next layout. In route-top-9 every pin of every copy
+holds its budget.
+
+===================================  =========  ===========  ===========  ======  ===========
+port group                           budget ps  top-7 worst  top-9 worst  margin  inside left
+===================================  =========  ===========  ===========  ======  ===========
+tile ``bc_in_data``                  650        643.1        566.9        83.1    20.0
+tile ``ld_in_data``                  600        573.0        502.6        97.4    37.3
+tile ``bc_in_``, ``ld_in_`` control  560        507.6        404.4        155.6   50.0
+tile ``bist_`` inputs, ``rst``       560        366.4        327.3        232.7   44.8
+tile ``bc_out_``, ``ld_out_``        280        248.8        216.5        63.5    244.7
+tile ``res_``                        420        392.7        314.6        105.4   237.4
+tile ``bist_fail``                   380        354.5        317.1        62.9    210.8
+tile ``scan_in``, func               519.1      491.5        367.5        151.6   85.6
+tile ``scan_out``, func              612.7      581.1        600.0        12.7    43.3
+tile ``scan_in``, shift              5500       4906.4       4782.4       717.6   4253.7
+tile ``scan_out``, shift             5500       4996.0       5014.9       485.1   4305.0
+norm inputs                          560        525.0        458.6        101.4   43.0
+norm outputs                         440        412.8        365.1        74.9    97.9
+norm ``scan_in``, func               340.4      270.3        263.2        77.2    180.7
+norm ``scan_out``, func              340.4      263.6        267.9        72.5    113.7
+===================================  =========  ===========  ===========  ======  ===========
+
+"Inside left" is the partition's own setup slack at SS on the worst path of
+the group, with the budget as its external delay (route-tile-12,
+route-norm-9). Scan budgets in func and bist are 61% and 72% of the period
+at the tile's inputs and outputs, 40% at norm's; in shift 55% at the tile
+and 50% at norm, against the top's 45% at its own pins. The func scan paths
+are timed because the scan flops' test inputs keep their setup arcs with
+``scan_en`` held low.
+
+Lower ends. Every input has ``-min 0`` but the tile's broadcast and row load
+data, which have ``-min 20``. Every copy's data reaches those pins at least
+32 ps after the mean clock at FF, from the near tile's forwarding registers
+across the channel, and with ``-min 0`` the tile's hold buffers on these 512
+pins took the setup side's 60 ps: at 650, 660 and 670 ps its repair ended
+between -1.3 and +1.5 ps (route-tile-9 to 11), and at 650 with ``-min 20``
+at +21.5 ps (route-tile-12). Outputs have ``-min 0``. Flat timing in
+route-top-9 finds two of norm's scan inputs 2.8 ps before its mean clock at
+FF, against their lower end of 0. The flat hold paths through them meet.
 
 Clocks
 ------
@@ -320,8 +354,15 @@ The tree is built in this order at the top:
 
 The chains leave the top's tree at the port, so the paths between the top and
 a partition share no clock path and carry the full 5% derate of both
-latencies (about 50 ps at the slow corner). The partition port budgets leave
-room for this.
+latencies. On the worst boundary path of route-top-9 (flat timing, func, SS:
+a ``u_tile1`` scan register to the top's ``scan_out[96]``, slack +83.1 ps)
+the launch clock arrives at 525.8 ps late and the capture reference at
+457.2 ps early: 25.0 and 24.1 ps of derate, 49.1 ps in all, with no
+reconvergence credit. The port budgets count from the mean of early and late
+arrival, so the top's side carries the derate of its launch clock and the
+partition's own run the derate of its capture clock. The derate is inside
+the measured figures of both sides, and none of it is taken from the
+margins.
 
 Clock gates: the forwarding registers of a tile are clocked through a
 ``tmu_clock_gate`` enabled by ``fwd_en``. The far tiles have ``fwd_en`` tied

@@ -56,8 +56,15 @@ route-tile-7,2026-12-23,tmu_tile,GDS,20.2,0,10.0,,0,8017,56664,main build; M5 st
 route-norm-7,2026-12-23,tmu_norm,GDS,21.8,0,10.3,,0,11453,78430,main build; M5 straps at 2.7 um; clock sinks at 40 ps
 route-top-4,2026-12-23,palisade_tmu,GDS,-17.0,-91.1,9.7,,0,13698,105485,on route-tile-7 and route-norm-7 views; 10 paths miss by up to 17 ps
 signoff-tile-1,2026-12-23,tmu_tile,full sign-off,,,,,2085,,,first main-build route (M5 at 5.4 um, sinks at 60 ps); FAIL gatesim structure ir (1.06%) drc (V1.S.2) clocks (TT slew 89 ps) record
-route-tile-8,2026-12-23,tmu_tile,GDS,26.9,0,10.0,,0,8019,56688,V1 cut rules in the technology LEF copy (49f0e9f); sign-off drc passes; current
-route-norm-8,2026-12-23,tmu_norm,GDS,21.9,0,10.3,,0,11454,78435,V1 cut rules in the technology LEF copy (49f0e9f); current
+route-tile-8,2026-12-23,tmu_tile,GDS,26.9,0,10.0,,0,8019,56688,V1 cut rules in the technology LEF copy (49f0e9f); sign-off drc passes
+route-norm-8,2026-12-23,tmu_norm,GDS,21.9,0,10.3,,0,11454,78435,V1 cut rules in the technology LEF copy (49f0e9f)
 route-top-5,2026-12-23,palisade_tmu,GDS,-37.5,-540.4,9.2,,0,13725,108376,V1 rules; fences lost their registers in the scan swap; launch at the top's latest leaves into the crossbar; not kept
 route-top-6,2026-12-23,palisade_tmu,GDS,4.4,0,9.8,,0,13658,107025,fences hold their registers (e7d7995); finer partition clock pads; taps moved out of fences; sign-off run stopped at placement
-route-top-7,2026-12-23,palisade_tmu,GDS,7.4,0,9.8,,0,13660,107059,fences take in their taps (ee62acd); current
+route-top-7,2026-12-23,palisade_tmu,GDS,7.4,0,9.8,,0,13660,107059,fences take in their taps (ee62acd)
+route-tile-9,2026-12-23,tmu_tile,GDS,0.1,0,2.1,,0,7896,55608,budgets from route-top-7 (broadcast data 670 ps); SRAM clock buffers; chains cut from a ring; sign-off setup -1.4 ps on bc_in_data
+route-norm-9,2026-12-23,tmu_norm,GDS,27.3,0,10.2,,0,11487,78751,outputs at 440 ps; current
+route-top-8,2026-12-23,palisade_tmu,GDS,0.7,0,9.9,,0,13742,106201,views of route-tile-9; bist -39.0 ps (operand store BIST data); flat: top side past the new budgets (row load 628 ps, a fail flag 469, scan out 636); not kept
+route-tile-10,2026-12-23,tmu_tile,GDS,-1.3,-1.7,4.1,,0,,,broadcast data at 660 ps; area not read
+route-tile-11,2026-12-23,tmu_tile,GDS,1.5,0,4.9,,0,,,broadcast data at 650 ps; -1.2 ps at SS in the setup report (hold buffers on the data pins); area not read
+route-tile-12,2026-12-23,tmu_tile,GDS,21.5,0,10.1,,0,7881,55626,broadcast and row load data with -min 20; current
+route-top-9,2026-12-23,palisade_tmu,GDS,10.1,0,9.6,,0,13385,102986,repair holds the partition pins to their budgets (ff12f1f); flat +18.3 func and +10.2 bist setup and +9.6 hold; every port of every copy within its budget; current
