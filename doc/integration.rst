@@ -6,11 +6,16 @@ eight times. Each copy holds four ``tmu_tile`` partitions, one ``tmu_norm``
 partition, 42 SRAMs and the top logic around them, and is reached through
 two clocks, two resets, three streams, an APB port and the scan ports.
 
-The figures below come from the routed layouts ``route-top-7``,
-``route-tile-8`` and ``route-norm-8`` of the run table, and from the whole
-sign-off run on each of them (run record "Second whole sign-off of every
-level"). Each table names its run. Ports and registers are specified in the
-interface specification, which these notes do not repeat.
+The figures below come from the routed layouts ``route-top-9``,
+``route-tile-12`` and ``route-norm-9`` of the run table (run record "Tile
+clock slew, port budgets and the top's budget-aware repair"), from sessions
+on the top's routed database and from the whole sign-off runs of the two
+partitions. The workload power, the top's static drop, the worst partition
+net and the top's clock slew come from the whole sign-off run on
+``route-top-7`` (run record "Second whole sign-off of every level"), because
+the run on ``route-top-9`` had not finished when these notes were written.
+Each table names its run. Ports and registers are specified in the interface
+specification, which these notes do not repeat.
 
 Views
 -----
@@ -51,6 +56,14 @@ expression evaluated. The port delays name a register's clock pin as their
 SPEF. A chip that uses the Liberty view needs only its own constraints at the
 block's pins.
 
+Each partition pin also has a budget of its own, which the top's side must
+keep. These budgets are set in the specification (section "Partition port
+budgets"), and ``budgets/`` lists them by mode from each partition's
+resolved constraints and sign-off configuration. They concern the block's
+inside only. In flat timing of ``route-top-9`` every pin of every copy keeps
+its upper end. Two of norm's scan inputs arrive 2.8 ps before norm's mean
+clock at FF, against a lower end of 0, and the hold paths through them meet.
+
 Outline and pins
 ----------------
 
@@ -58,25 +71,32 @@ The die is 543.888 x 339.930 um (1.6:1), with the core 2.16 um inside it.
 The origin is the south-west corner. Signal pins are on the west, east and
 south edges, none on the north edge. The table gives the pin centres along
 the edge, in um: y on the west and east edges, x on the south edge
-(``route-top-7``).
+(``route-top-9``).
 
-=====  =====  =============================================  ===================
-edge   layer  pins                                           position (um)
-=====  =====  =============================================  ===================
-west   M4     ``me_data[511:0]``                             37.740 to 236.940
-west   M4     ``me_valid``, ``me_ready``, ``me_last``        155.340 to 155.916
-east   M4     ``dma_out_data[127:0]``                        28.908 to 54.156
-east   M4     ``dma_out_valid``, ``_ready``, ``_last``       47.340 to 47.628
-east   M4     ``dma_in_valid``, ``_ready``, ``_last``        54.252 to 54.444
-east   M4     ``dma_in_data[127:0]``                         54.540 to 66.732
-south  M5     ``scan_in[192:0]``                             2.028 to 541.836
-south  M5     ``rst_n``, ``presetn``, ``pclk``, ``irq``      141.996 to 142.284
-south  M5     ``apb_*`` (85 pins)                            142.380 to 150.444
-south  M5     ``test_mode``                                  166.284
-south  M5     ``scan_out[192:0]``                            257.868 to 486.252
-south  M5     ``clk``                                        308.268
-south  M5     ``scan_en``                                    452.076
-=====  =====  =============================================  ===================
+=====  =====  ===============================================  ===================
+edge   layer  pins                                             position (um)
+=====  =====  ===============================================  ===================
+west   M4     ``me_data[511:0]``                               38.796 to 235.788
+west   M4     ``me_last``, ``me_ready``, ``me_valid``          158.892 to 159.372
+east   M4     ``dma_out_data[127:0]``                          34.476 to 66.732
+east   M4     ``dma_out_last``                                 48.780
+east   M4     ``dma_in_data[127:0]``                           50.988 to 65.676
+east   M4     ``dma_in_last``                                  58.188
+east   M4     ``dma_in_valid``, ``dma_out_ready``              63.852, 63.948
+east   M4     ``dma_out_valid``                                64.236
+east   M4     ``dma_in_ready``                                 65.772
+south  M5     ``scan_in[192:0]``                               2.028 to 541.836
+south  M5     ``rst_n``, ``presetn``, ``pclk``, ``irq``        142.188 to 142.476
+south  M5     ``apb_*`` (85 pins)                              142.572 to 150.636
+south  M5     ``test_mode``                                    166.284
+south  M5     ``scan_out[192:0]``                              256.908 to 490.956
+south  M5     ``clk``                                          308.364
+south  M5     ``scan_en``                                      449.004
+=====  =====  ===============================================  ===================
+
+Note that the two DMA data buses overlap on the east edge. Of the 128
+``dma_out_data`` pins, 96 lie from 34.476 to 50.892 um, 22 among the
+``dma_in_data`` pins and 10 above them.
 
 The abstract blocks M1 to M9 over the whole die, so the chip routes nothing
 across the block.
@@ -90,21 +110,28 @@ state, each through a two-flop synchronizer. In shift mode the tester runs
 both at 10 ns.
 
 The latency is the mean clock arrival at the block's registers, midway
-between the early and late arrival (sign-off of ``route-top-7``). The range
-is the flow's own report at SS, from the earliest to the latest clock pin.
+between the early and late arrival at each register's active edge. We read
+it on the routed database of ``route-top-9`` with its parasitics, one corner
+a session, with the partitions' views of the same corner. The range at SS
+runs from the earliest to the latest clock pin by the same measure, the
+partitions' clock pins and the SRAMs included.
 
 =========  ========  =============  ================================  ================
 clock      period    shift period   mean latency SS / TT / FF (ps)    range at SS (ps)
 =========  ========  =============  ================================  ================
-``clk``    0.851 ns  10 ns          534.6 / 401.9 / 326.0             274.1 to 629.1
-``pclk``   5.0 ns    10 ns          148.8 / 111.3 / 89.9              81.9 to 156.9
+``clk``    0.851 ns  10 ns          496.9 / 371.1 / 299.2             241.8 to 556.3
+``pclk``   5.0 ns    10 ns          138.9 / 102.8 / 82.5              138.3 to 139.4
 =========  ========  =============  ================================  ================
 
-The earliest ``clk`` pin is a partition's clock pin, which the top's tree
-reaches early by the partition's own latency (206 ps in the tile and 252 ps
-in norm at SS). The latest is an operand-store SRAM on a buffer of its own.
-Every register on a port path is within 35.5 ps of the mean at SS (limit
-42.6 ps), and the worst clock slew is 25.7 ps at TT (limit 60 ps).
+The earliest ``clk`` pin is norm's clock pin, which the top's tree reaches
+early by about the partition's own latency. At SS norm's pin sees 241.8 ps
+and norm adds 245.1 ps, and the tiles' pins see 306.0 to 307.8 ps and each
+tile adds 199.0 ps (the partitions' latencies from their sign-off runs on
+``route-norm-9`` and ``route-tile-12``), so the partitions' registers sit
+within about 10 ps of the top's mean. The latest is an operand-store SRAM
+on a buffer of its own. Every register of the top is within 32.3 ps of the
+mean at SS. The worst clock slew was 25.7 ps at TT (limit 60 ps) in the
+sign-off run on ``route-top-7``.
 
 The port budgets below count from the mean latency, so the chip's registers
 that talk to the block gain or lose whatever their own clock arrival differs
@@ -118,7 +145,7 @@ Every budget counts from the mean clock arrival at the block's registers.
 An input budget is how late after that arrival the chip may deliver the
 data at the pin. An output budget is how much of the period the chip may
 take after the pin. So at SS an input with a 300 ps budget must arrive by
-about 835 ps after the ``clk`` edge reaches the ``clk`` pin. The minimum is
+about 797 ps after the ``clk`` edge reaches the ``clk`` pin. The minimum is
 0 ps at every port. Inputs are driven by a ``BUFx4_ASAP7_75t_R``, and each
 output sees 10 fF. The table holds the constraints of the top and the limits
 of its sign-off configuration.
@@ -182,15 +209,17 @@ connects from above. Under them the top's grid has horizontal M8 straps of
 the same width and pitch, and thin M7 straps (0.544 um at 10.8 um) down to
 the partitions' M6 straps.
 
-=================================  ======================  ==============================
+=================================  ======================  ====================================
 figure                             value                   run
-=================================  ======================  ==============================
+=================================  ======================  ====================================
 power, workload at TT, func        463.4 mW                sign-off of route-top-7
 static drop, top                   0.81% (5.66 mV, VSS)    sign-off of route-top-7
-static drop, tile and norm alone   0.31% and 0.19%         sign-off of route-tile-8 and
-                                                           route-norm-8
-worst partition net, top and own   1.05%                   the three sign-off runs
-=================================  ======================  ==============================
+static drop, tile and norm alone   0.21% and 0.19%         sign-off of route-tile-12 and
+                                                           route-norm-9
+worst partition net, top and own   1.05%                   sign-off of route-top-7, with the
+                                                           partitions' own drops of route-tile-8
+                                                           and route-norm-8
+=================================  ======================  ====================================
 
 The drop was solved with ideal supplies at the M9 straps. The plan gives each
 rail 3%: 2.2% for the top, fed at the chip's bumps, and 0.8% inside each
@@ -211,7 +240,8 @@ background, at most 12 macros at once. It runs only from APB:
   (ready low) while BIST runs.
 * Wait for STATUS.BIST_DONE or ``irq``. A clean run took 16,710 ``clk``
   cycles from the command to the read of BIST_DONE (BIST run over APB on
-  ``route-top-7``).
+  the routed netlists of ``route-top-9``, ``route-tile-12`` and
+  ``route-norm-9``).
 * Read STATUS.BIST_FAIL, and BIST_FAIL0 and BIST_FAIL1 for each macro. The
   flags hold until the next BIST starts.
 * Write 1 to STATUS.BIST_DONE to clear it.
@@ -255,8 +285,7 @@ from the tester. Neither test port is registered, and the reset
 synchronizers are bypassed in ``test_mode``. Every chain is made of muxed
 scan flops with an inverted output, so a chain may invert. ``scan_in`` and
 ``scan_out`` are 193 bits wide, one chain a bit (chain lengths from the
-scan shift run on ``route-top-7`` with ``route-tile-8`` and
-``route-norm-8``):
+stitch reports of ``route-top-9``, ``route-tile-12`` and ``route-norm-9``):
 
 ============  ==========================  ======  ==========  =============
 bits          chains of                   chains  flops       longest chain
@@ -284,8 +313,8 @@ What is estimated
 * The kit's SRAMs have an abstract and no layout. The GDS holds them as
   empty cells, and the chip's macros go in their place.
 * SRAM power is taken as 2.0 mW for each operand-store SRAM and 3.0 mW for
-  each partition buffer, as the specification gives them. The 463.4 mW and
-  the drop figures rest on these, and the activity comes from a simulation
+  each partition buffer, as the specification gives them. The power and
+  drop figures rest on these, and the activity comes from a simulation
   without cell delays, so glitch power is left out.
 * The top's Liberty views leave out the SDC's exceptions that end on a clock
   (the bounds between ``clk`` and ``pclk``), so they may be tighter than
