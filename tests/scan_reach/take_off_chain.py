@@ -18,6 +18,15 @@ def bypass(text, name):
         out_start, out_end = pin_span(text, name, "Q")
     scan_out = text[out_start:out_end].strip()
     links = list(re.finditer(r"\.SI\(\s*" + re.escape(scan_out) + r"\s*\)", text))
+    # Repair may have put hold buffers between the flop and the next scan input.
+    seen = set()
+    while not links and scan_out not in seen:
+        seen.add(scan_out)
+        buffer = re.search(r"\bBUFx\w+\s+\S+\s*\(\s*\.A\(\s*" + re.escape(scan_out) + r"\s*\),\s*\.Y\(\s*([^)\s]+)\s*\)", text)
+        if not buffer:
+            break
+        scan_out = buffer.group(1)
+        links = list(re.finditer(r"\.SI\(\s*" + re.escape(scan_out) + r"\s*\)", text))
     if len(links) != 1:
         sys.exit(f"take_off_chain: {name} drives {len(links)} scan inputs directly, not one")
     link = links[0]
