@@ -16,29 +16,29 @@ palisade_tmu,timed_endpoints,87309
 palisade_tmu,wire_length_um,1.16737e+06
 tmu_norm,bench_bist_cycles,16704
 tmu_norm,bench_plane_cycles,4096
-tmu_norm,cell_area_um2,11453.8
-tmu_norm,core_area_um2,21990.8
-tmu_norm,die_area_um2,22735.1
+tmu_norm,cell_area_um2,11487
+tmu_norm,core_area_um2,21976.9
+tmu_norm,die_area_um2,22721.1
 tmu_norm,excepted_endpoints,0
 tmu_norm,exceptions,3
-tmu_norm,hold_slack_ns,0.010094
+tmu_norm,hold_slack_ns,0.010013
 tmu_norm,period_ns,0.851
-tmu_norm,power_mw,39.8839
-tmu_norm,setup_slack_ns,0.027658
-tmu_norm,synth_cells,72828
+tmu_norm,power_mw,39.8093
+tmu_norm,setup_slack_ns,0.034924
+tmu_norm,synth_cells,72774
 tmu_norm,timed_endpoints,79661
-tmu_norm,wire_length_um,395608
+tmu_norm,wire_length_um,409422
 tmu_tile,bench_bist_cycles,16704
 tmu_tile,bench_plane_cycles,4096
-tmu_tile,cell_area_um2,8018.96
-tmu_tile,core_area_um2,16721.1
-tmu_tile,die_area_um2,17286.1
+tmu_tile,cell_area_um2,7881
+tmu_tile,core_area_um2,16713.5
+tmu_tile,die_area_um2,17278.4
 tmu_tile,excepted_endpoints,0
 tmu_tile,exceptions,3
-tmu_tile,hold_slack_ns,0.009742
+tmu_tile,hold_slack_ns,0.010094
 tmu_tile,period_ns,0.851
-tmu_tile,power_mw,53.9127
-tmu_tile,setup_slack_ns,0.032562
-tmu_tile,synth_cells,50278
+tmu_tile,power_mw,52.4201
+tmu_tile,setup_slack_ns,0.019362
+tmu_tile,synth_cells,50220
 tmu_tile,timed_endpoints,50981
-tmu_tile,wire_length_um,392581
+tmu_tile,wire_length_um,371943
