@@ -1,19 +1,19 @@
 name,figure,value
 palisade_tmu,bench_bist_cycles,16704
 palisade_tmu,bench_plane_cycles,4096
-palisade_tmu,cell_area_um2,13660.4
+palisade_tmu,cell_area_um2,13384.6
 palisade_tmu,core_area_um2,181084
 palisade_tmu,die_area_um2,184884
 palisade_tmu,excepted_endpoints,560
 palisade_tmu,exceptions,11
-palisade_tmu,hold_slack_ns,0.009643
+palisade_tmu,hold_slack_ns,0.009173
 palisade_tmu,max_delays_ns,15.851
 palisade_tmu,period_ns,0.851
-palisade_tmu,power_mw,463.367
-palisade_tmu,setup_slack_ns,0.018132
-palisade_tmu,synth_cells,57062
+palisade_tmu,power_mw,456.705
+palisade_tmu,setup_slack_ns,0.016823
+palisade_tmu,synth_cells,56730
 palisade_tmu,timed_endpoints,87309
-palisade_tmu,wire_length_um,1.16737e+06
+palisade_tmu,wire_length_um,1.13839e+06
 tmu_norm,bench_bist_cycles,16704
 tmu_norm,bench_plane_cycles,4096
 tmu_norm,cell_area_um2,11487

@@ -50,5 +50,37 @@ ran on 39 of the die's 195 windows.
 Top (route-top-9)
 -----------------
 
-The top's whole run started at 18:39 and had not ended when this record
-was written; its result is added below when it ends.
+The top's whole run, at eight jobs from 18:39 to 22:17 (3 h 38 min)::
+
+    SIGNOFF PASS palisade_tmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its levels check read both partitions' runs above as PASS on the same GDS.
+
+===========================  ======================  ==================
+figure                       route-top-7 (FAIL)      route-top-9 (PASS)
+===========================  ======================  ==================
+setup, SS                    +18.1 ps                +16.8 ps
+hold, FF                     +9.6 ps                 +9.2 ps
+static drop at the top       0.81%                   0.74%
+worst partition net in all   1.05%                   0.945% (u_tile2 VDD)
+workload power               463.4 mW                456.7 mW
+clock slew, TT               25.7 ps                 27.5 ps
+port register skew           35.5 ps                 25.7 ps (max 42.6)
+mutants, all and control     29/30, 19/20            30/30, 19/20
+drc windows                  374 of 1,870            374 of 1,870
+===========================  ======================  ==================
+
+The drop share in all comes from the plan target check (``make targets``,
+with the drop shares, run on a clean clone's identical layouts with these
+runs' ir reports): worst 0.945% at ``u_tile2``'s VDD, 0.740% at its pins and
+0.205% of its own, against 3%.
+
+Release runs
+------------
+
+``signoff run signoff/tmu_tile.toml --release --out build/signoff-release/tmu_tile``
+on route-tile-12 reads ``SIGNOFF PASS tmu_tile: 28 passed``. The first norm
+release run was ended by the kernel's out-of-memory killer while it ran beside
+the top's run (it had been given the higher out-of-memory score so that the
+top's run would survive); its second run is recorded below when it ends. No
+release run was made at the top, since no ``make signoff`` run has completed.
