@@ -10,10 +10,8 @@ The figures below come from the routed layouts ``route-top-9``,
 ``route-tile-12`` and ``route-norm-9`` of the run table (run record "Tile
 clock slew, port budgets and the top's budget-aware repair"), from sessions
 on the top's routed database and from the whole sign-off runs of the two
-partitions. The workload power, the top's static drop, the worst partition
-net and the top's clock slew come from the whole sign-off run on
-``route-top-7`` (run record "Second whole sign-off of every level"), because
-the run on ``route-top-9`` had not finished when these notes were written.
+partitions, and from the top's whole sign-off run on ``route-top-9`` (run
+record "Third whole sign-off").
 Each table names its run. Ports and registers are specified in the interface
 specification, which these notes do not repeat.
 
@@ -130,8 +128,8 @@ tile adds 199.0 ps (the partitions' latencies from their sign-off runs on
 ``route-norm-9`` and ``route-tile-12``), so the partitions' registers sit
 within about 10 ps of the top's mean. The latest is an operand-store SRAM
 on a buffer of its own. Every register of the top is within 32.3 ps of the
-mean at SS. The worst clock slew was 25.7 ps at TT (limit 60 ps) in the
-sign-off run on ``route-top-7``.
+mean at SS. The worst clock slew was 27.5 ps at TT (limit 60 ps) in the
+sign-off run on ``route-top-9``.
 
 The port budgets below count from the mean latency, so the chip's registers
 that talk to the block gain or lose whatever their own clock arrival differs
@@ -212,21 +210,20 @@ the partitions' M6 straps.
 =================================  ======================  ====================================
 figure                             value                   run
 =================================  ======================  ====================================
-power, workload at TT, func        463.4 mW                sign-off of route-top-7
-static drop, top                   0.81% (5.66 mV, VSS)    sign-off of route-top-7
+power, workload at TT, func        456.7 mW                sign-off of route-top-9
+static drop, top                   0.74% (5.18 mV, VDD)    sign-off of route-top-9
 static drop, tile and norm alone   0.21% and 0.19%         sign-off of route-tile-12 and
                                                            route-norm-9
-worst partition net, top and own   1.05%                   sign-off of route-top-7, with the
-                                                           partitions' own drops of route-tile-8
-                                                           and route-norm-8
+worst partition net, top and own   0.945% (u_tile2 VDD)    plan targets on the sign-off runs of
+                                                           route-top-9 and route-tile-12
 =================================  ======================  ====================================
 
 The drop was solved with ideal supplies at the M9 straps. The plan gives each
 rail 3%: 2.2% for the top, fed at the chip's bumps, and 0.8% inside each
 partition. The chip's own grid from its bumps to the M9 straps is not in
-these figures. Counted within the top's share, it may add 1.39% (2.2% less
-the top's 0.81%). Within the 3% of the rail it could add 1.95% at the worst
-partition net (3% less 1.05%), so the top's share is the one that binds.
+these figures. Counted within the top's share, it may add 1.46% (2.2% less
+the top's 0.74%). Within the 3% of the rail it could add 2.05% at the worst
+partition net (3% less 0.945%), so the top's share is the one that binds.
 
 Memory BIST
 -----------
