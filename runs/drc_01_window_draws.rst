@@ -42,6 +42,8 @@ Norm::
       0,10 0,20 0,30 0,220 0,230 0,240 10,10 10,30 10,40 10,50 10,60 10,80 10,100 10,140 10,160 10,210 20,80 20,100 20,110 20,120 20,140 20,240 30,70 40,0 40,20 40,30 40,60 40,70 40,100 40,150 40,170 40,180 40,190 40,200 40,210 40,220 50,100 50,150 60,30 60,120 70,10 70,50 70,90 80,0 80,50 80,60
     107 grid cells in all
 
-Top: the whole run on route-top-9 passed drc (5,510 s into the run). The two
-further draws were running when this record was written; their result is
-added below when they end.
+Top: the whole run on route-top-9 passed drc on its draw of 374 of the die's
+1,870 windows. The ``--seed 2`` draw, at two jobs beside the other runs, had
+checked 255 of its 374 windows without a failing rule after 2 h 20 min, and
+the ``--seed 3`` draw had not started, when this record was written. The
+top's further draws are therefore not done.
