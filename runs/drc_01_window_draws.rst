@@ -43,7 +43,6 @@ Norm::
     107 grid cells in all
 
 Top: the whole run on route-top-9 passed drc on its draw of 374 of the die's
-1,870 windows. The ``--seed 2`` draw, at two jobs beside the other runs, had
-checked 255 of its 374 windows without a failing rule after 2 h 20 min, and
-the ``--seed 3`` draw had not started, when this record was written. The
-top's further draws are therefore not done.
+1,870 windows, and the ``--seed 2`` draw of another 374, at two jobs beside
+the other runs (10,041 s), passed too. The ``--seed 3`` draw was not run, so
+the top has two draws where the partitions have three.

@@ -82,5 +82,5 @@ Release runs
 on route-tile-12 reads ``SIGNOFF PASS tmu_tile: 28 passed``. The first norm
 release run was ended by the kernel's out-of-memory killer while it ran beside
 the top's run (it had been given the higher out-of-memory score so that the
-top's run would survive); its second run is recorded below when it ends. No
+top's run would survive); its second run, alone beside the top's further drc draw, reads ``SIGNOFF PASS tmu_norm: 28 passed``. No
 release run was made at the top, since no ``make signoff`` run has completed.
