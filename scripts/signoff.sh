@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/signoff.sh [OUT]   (make signoff)
+# Usage: scripts/signoff.sh [OUT]   (make signoff; RELEASE=1 for the release)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,7 +16,17 @@ FLOW_THREADS=4
 PART_JOBS=4
 TOP_JOBS=8
 
+# RELEASE
+# With RELEASE=1 each level's whole run applies the release bars as well
+# (--release): goals, the record and no open item. Such a run is the level's
+# sign-off run and its release run at once.
+RUN_FLAGS=(--record)
+if [ "${RELEASE:-0}" = 1 ]; then
+  RUN_FLAGS+=(--release)
+fi
+
 stamp() { date -u +%H:%M:%S; }
+echo "# commit $(git rev-parse --short HEAD), runs: signoff run ${RUN_FLAGS[*]}, started $(date -u '+%F %H:%M')" >> "$verdicts"
 
 # Runs one step, logs it and writes its verdict line
 step() {
@@ -38,7 +48,7 @@ step() {
 # the command ends with exit 0, is a failure here.
 signoff_level() {
   local level=$1 jobs=$2
-  signoff run signoff/$level.toml -j "$jobs" --record || return 1
+  signoff run signoff/$level.toml -j "$jobs" "${RUN_FLAGS[@]}" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     build/signoff/$level/report.json
 }
