@@ -78,7 +78,8 @@ include tests/xprop/xprop.mk
 # SIGN-OFF
 # Every level rebuilt and signed off whole, then the project's own checks. It runs
 # outside CI, for about five hours (scripts/signoff.sh gives the schedule).
-# RELEASE=1 makes each level's whole run its release run as well.
+# RELEASE=1 makes each level's whole run its release run (--release in place of
+# --record), which compares its figures with runs/signoff.csv.
 signoff:
 	RELEASE=$(RELEASE) scripts/signoff.sh
 .PHONY: signoff

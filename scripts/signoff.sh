@@ -17,12 +17,14 @@ PART_JOBS=4
 TOP_JOBS=8
 
 # RELEASE
-# With RELEASE=1 each level's whole run applies the release bars as well
-# (--release): goals, the record and no open item. Such a run is the level's
-# sign-off run and its release run at once.
+# Each level's whole run writes its figures to runs/signoff.csv (--record). With
+# RELEASE=1 it is the release run instead (--release): the whole run with the
+# release bars on top, goals met, nothing open, and its figures within 2% of
+# those that runs/signoff.csv holds for the level. The command refuses both at
+# once, since a release compares with a record written by another run.
 RUN_FLAGS=(--record)
 if [ "${RELEASE:-0}" = 1 ]; then
-  RUN_FLAGS+=(--release)
+  RUN_FLAGS=(--release)
 fi
 
 stamp() { date -u +%H:%M:%S; }
