@@ -29,7 +29,8 @@ $(PNR_TECH_LEF): scripts/tech_lef.py
 
 # The viewer leaves out cells drawn under a pixel high, so each level is drawn at
 # 0.25 um a pixel in the build folder. The copy in runs/ is averaged down to at most
-# PNR_PICTURE_MAX pixels wide in 64 colours, which keeps the cells as grey.
+# PNR_PICTURE_MAX pixels wide in 64 colours, which keeps the cells as grey, and
+# without time stamps, so that the same layout gives the same file.
 PNR_PICTURE_RESOLUTION ?= 0.25
 PNR_PICTURE_MAX ?= 1000
 PNR_IMAGE ?= magick
@@ -89,7 +90,7 @@ runs/$(1)_placed.png: $(PNR_BUILD)/$(1)/detail_place/$(1).odb flow/picture.tcl
 	@$(call pnr_env,$(1)) PICTURE_DEF=$(abspath $(PNR_BUILD)/$(1)/detail_place/$(1).def) \
 	  PICTURE_PNG=$(abspath $(PNR_BUILD)/$(1)/placed.png) PICTURE_RESOLUTION=$(PNR_PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1
-	@$(PNR_IMAGE) $(PNR_BUILD)/$(1)/placed.png -resize '$(PNR_PICTURE_MAX)x>' -colors 64 PNG8:$$@
+	@$(PNR_IMAGE) $(PNR_BUILD)/$(1)/placed.png -resize '$(PNR_PICTURE_MAX)x>' -colors 64 -define png:exclude-chunks=date,time PNG8:$$@
 
 # Views for the level above: one session a corner. A view keeps its date when a
 # rerun of the partition leaves it unchanged, so that the top is not redone.

@@ -81,7 +81,7 @@ runs/$(1)_routed.png: $(ROUTE_BUILD)/$(1)/final/$(1).odb flow/picture.tcl
 	@$(call pnr_env,$(1)) PICTURE_DEF=$(abspath $(ROUTE_BUILD)/$(1)/final/$(1).def) \
 	  PICTURE_PNG=$(abspath $(ROUTE_BUILD)/$(1)/final/routed.png) PICTURE_RESOLUTION=$(PNR_PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -exit flow/picture.tcl > $(ROUTE_BUILD)/$(1)/final/picture.log 2>&1
-	@$(PNR_IMAGE) $(ROUTE_BUILD)/$(1)/final/routed.png -resize '$(PNR_PICTURE_MAX)x>' -colors 64 PNG8:$$@
+	@$(PNR_IMAGE) $(ROUTE_BUILD)/$(1)/final/routed.png -resize '$(PNR_PICTURE_MAX)x>' -colors 64 -define png:exclude-chunks=date,time PNG8:$$@
 
 route-$(1): route-$(1)-gds runs/$(1)_routed.png
 .PHONY: route-$(1) route-$(1)-gds
