@@ -43,6 +43,26 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$level.spef
 lassign [register_clock_arrival] latency_mean latency_min latency_max registers
 
+# Mean earliest arrival at the same registers, which is the fast corner's with the
+# early derate: a top that holds this partition's inputs to the lower ends of
+# their budgets counts them from it.
+set latency_sum 0.0
+set latency_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set latency_sum [expr {$latency_sum + [get_property $pin arrival_min_rise]}]
+  incr latency_count
+}
+set latency_mean_fast [expr {$latency_sum / $latency_count}]
+
+# The same at the clock port's loads, whose arrival is the SDC's driving cell,
+# which the top replaces with its own tree
+set port_fast 0.0
+set port_loads [get_pins -quiet -of_objects [get_nets -quiet clk] -filter "direction == input"]
+if {[llength $port_loads]} {
+  set port_fast [tcl::mathfunc::min {*}[lmap pin $port_loads { get_property $pin arrival_min_rise }]]
+}
+
 # REPORTS
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out/hold_fast.rpt
@@ -68,4 +88,5 @@ write_stage_metrics final [list antenna_violations $antennas \
   hold_fast_ps [format %.1f $hold_fast] hold_slow_ps [format %.1f $hold_slow] \
   setup_bist_slow_ps [format %.1f $setup_bist] hold_bist_fast_ps [format %.1f $hold_bist] \
   clock_latency_mean_ps [format %.1f $latency_mean] clock_latency_min_ps [format %.1f $latency_min] \
-  clock_latency_max_ps [format %.1f $latency_max]]
+  clock_latency_max_ps [format %.1f $latency_max] clock_latency_mean_fast_ps [format %.1f $latency_mean_fast] \
+  clock_port_fast_ps [format %.1f $port_fast]]

@@ -45,6 +45,21 @@ proc port_budget {entries port direction mode period} {
   return {}
 }
 
+# Lower end in ps of an input's budget in one mode, or an empty string
+proc port_lower_end {entries port mode period} {
+  foreach entry $entries {
+    if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} continue
+    if {![string match [dict get $entry name] $port]} continue
+    if {[dict exists $entry input_ns]} {
+      return [expr {1000.0 * [lindex [dict get $entry input_ns] 0]}]
+    }
+    if {[dict exists $entry input_pct]} {
+      return [expr {$period * [lindex [dict get $entry input_pct] 0] / 100.0}]
+    }
+  }
+  return {}
+}
+
 # Mean insertion delay of a partition's registers behind its clock pin, from its
 # final figures. Those count from the clock port, whose driving cell in the
 # partition's own SDC takes about 16 ps at SS, and carry the late derate, where
@@ -180,4 +195,107 @@ proc budget_max_delay {direction delay pins} {
   } else {
     set_max_delay $delay -through $pins
   }
+}
+
+# LOWER ENDS
+# A partition closed its hold against the earliest arrival that its budget allows
+# at each input, counted from its mean register clock at FF. Its view asks less
+# wherever its own path from the pin is long, so during the top's hold repair each
+# input whose lower end binds tighter than the view gets a min delay that puts
+# its required time at the lower end plus a margin. partition_lower_end_margin
+# lists port patterns with their margins in ps; the first that matches counts,
+# and a port that none matches has none beyond the repair's hold margin.
+
+# Mean insertion delay at FF from the clock pin, without the early derate, from
+# the partition's final figures: the registers' mean arrival less that at the
+# clock port's loads, which is the driving cell that the partition's SDC sets
+proc partition_insertion_fast {partition} {
+  set source [open $::env(BUILD_ROOT)/$partition/final/metrics.txt]
+  set figures [string map {\n " "} [read $source]]
+  close $source
+  return [expr {([dict get $figures clock_latency_mean_fast_ps] - [dict get $figures clock_port_fast_ps]) / 0.95}]
+}
+
+# Earliest arrival over both edges, or an empty string for an untimed pin
+proc pin_arrival_early {pin} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e9} { lappend values $value }
+  }
+  if {$values eq {}} { return {} }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+# The earliest arrivals are the fast corner's with the early derate, and flat
+# timing at FF counts the mean clock between the early and late derates, so a
+# clock pin's arrival is taken without the derate.
+proc apply_partition_lower_ends {mode} {
+  global partition_lower_end_margin
+  set period [get_property [get_clocks clk] period]
+  set reach 50.0
+  set margins [expr {[info exists partition_lower_end_margin] ? $partition_lower_end_margin : {}}]
+  set block [ord::get_db_block]
+  set applied 0
+  set corrected 0
+  set tightest {}
+  foreach inst [$block getInsts] {
+    set partition [[$inst getMaster] getName]
+    if {$partition ni $::env(BLOCKS)} continue
+    set name [$inst getName]
+    if {![info exists ::partition_port_entries($partition)]} {
+      set ::partition_port_entries($partition) [read_port_budgets signoff/$partition.toml]
+    }
+    set entries $::partition_port_entries($partition)
+    set clock_arrival [expr {[get_property [get_pins $name/clk] arrival_min_rise] / 0.95}]
+    set mean [expr {$clock_arrival + [partition_insertion_fast $partition]}]
+    set groups {}
+    set goals {}
+    foreach pin [get_pins $name/*] {
+      set port [string range [get_full_name $pin] [string length $name/] end]
+      if {$port eq "clk" || [get_property $pin direction] ne "input"} continue
+      set lower [port_lower_end $entries $port $mode $period]
+      if {$lower eq {}} continue
+      set margin 0
+      foreach {pattern value} $margins {
+        if {[string match $pattern $port]} {
+          set margin $value
+          break
+        }
+      }
+      set wanted [expr {$mean + $lower + $margin}]
+      set arrival [pin_arrival_early $pin]
+      set slack [get_property $pin slack_min]
+      if {$arrival eq {} || ![string is double -strict $slack] || abs($slack) > 1e9} continue
+      set goal [expr {$arrival - $wanted}]
+      if {$goal >= $slack || $goal >= $reach} continue
+      dict lappend groups [expr {round($wanted)}] $pin
+      dict set goals [get_full_name $pin] $goal
+      if {$tightest eq {} || $goal < [lindex $tightest 0]} {
+        set tightest [list $goal [get_full_name $pin]]
+      }
+    }
+    dict for {delay pins} $groups {
+      set_min_delay $delay -to $pins
+      incr applied [llength $pins]
+    }
+
+    # Each pin is measured again and set once more by what it missed.
+    set corrections {}
+    dict for {delay pins} $groups {
+      foreach pin $pins {
+        set error [expr {[get_property $pin slack_min] - [dict get $goals [get_full_name $pin]]}]
+        if {abs($error) > 1.0} {
+          dict lappend corrections [expr {round($delay + $error)}] $pin
+        }
+      }
+    }
+    dict for {delay pins} $corrections {
+      unset_path_exceptions -hold -to $pins
+      set_min_delay $delay -to $pins
+      incr corrected [llength $pins]
+    }
+  }
+  puts [format "partition lower ends (%s): %d pins held to their lower ends, %d set again%s" $mode $applied $corrected \
+    [expr {$tightest eq {} ? "" : [format ", least slack %.1f ps at %s" {*}$tightest]}]]
 }

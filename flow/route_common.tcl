@@ -87,6 +87,9 @@ proc repair_modes {setup_margin hold_margin args} {
   }
   foreach mode {func bist} {
     read_mode_sdc $mode
+    if {[llength $::env(BLOCKS)] && [info exists ::partition_lower_ends] && $::partition_lower_ends} {
+      apply_partition_lower_ends $mode
+    }
     repair_timing -hold -hold_margin $hold_margin
   }
   read_mode_sdc func

@@ -1,0 +1,95 @@
+Lower ends of the partition input budgets at the top
+=====================================================
+
+The one open row of flat timing on route-top-9 was
+``flat:budget:u_norm/input_min/*``: norm's ``scan_in[38]`` and one other
+arrive 2.8 ps before norm's mean register clock at FF, against the lower end
+0 of their budget. The top's repair held only the upper ends of the budgets
+(``flow/partition_budgets.tcl``), and its hold repair read only norm's view,
+whose hold arcs ask for less, since norm's own path from the pin to its first
+scan flop is long (38.0 ps of hold slack inside norm at a lower end of 0).
+
+The change (``flow/partition_budgets.tcl``, ``apply_partition_lower_ends``):
+before each hold repair of the top, every partition input whose lower end
+binds tighter than the view gets a ``set_min_delay`` whose required time is
+the partition's mean register clock at FF plus the lower end plus a margin;
+each pin is measured again and set once more by what it missed, as for the
+upper ends. The mean clock at FF comes from the partition's final figures
+(``clock_latency_mean_fast_ps`` less ``clock_port_fast_ps``, the SDC's
+driving cell, without the early derate), which ``flow/final.tcl`` now writes.
+
+The flow and flat timing read the pin in different frames
+---------------------------------------------------------
+
+A probe on route-top-9 (the change applied to the routed top in a session of
+its own, no repair) put ``u_norm/scan_in[38]`` 11.1 ps after norm's mean
+clock, where flat timing reads it 2.8 ps before, 13.9 ps apart:
+
+* 8.9 ps from the arrival: 305.1 ps in the flow's session against 296.2 in
+  flat timing (its mean clock less 2.8). The path starts at the top's port
+  ``scan_in[191]`` and passes one buffer; the port's min input delay counts
+  from the register that the SDC's helper finds nearest the mean clock at
+  every corner loaded (279.5 ps of clock latency in the flow's session, which
+  holds SS and FF at once). That a one-corner session picks another register
+  is the likely cause; it was not traced further.
+* 5.0 ps from the mean clock: the estimate gives 294.0 ps at FF, flat timing
+  299.0 (tiles: 282.3 against 289.2). The partition's figure is taken with
+  the SDC's driving cell at its clock port, and the top's tree delivers
+  another slew there.
+
+Both put the flow's estimate later than flat timing's for a pin driven from
+a top port, so such a pin needs a margin of its own.
+
+Attempts
+--------
+
+Both from the same partitions as route-tile-12 and route-norm-9 (their DEFs
+and views are bit-identical to those), the top flow at four threads, then
+``make flat-timing``.
+
+==============================  ============  ============  ============
+figure                          route-top-9   attempt 1     attempt 2
+==============================  ============  ============  ============
+lower-end margin                (not held)    15 ps, all    15 ps on
+                                              inputs        ``scan_in*``,
+                                                            0 elsewhere
+top flow setup / hold           +10.1 / +9.6  +3.6 / +9.7   +5.2 / +9.7
+flat setup func / bist          +18.3 / +10.2 +3.6 / +3.6   +5.2 / +5.2
+flat hold                       +9.6          +9.7          +9.7
+norm ``input_min``              -2.8          +25.0         +25.5
+least tile ``input_min``        +11.9         +36.1         +25.2
+tile ``bc_in_data`` upper end   566.9 of 650  662.1 of 650  pass (82.2
+                                              (FAIL, 4      left in
+                                              pins)         u_tile2)
+flat timing rows                71 + 1        66 pass,      72 pass
+                                pending       6 FAIL
+cells at the top                102,986       not kept      102,969
+==============================  ============  ============  ============
+
+Attempt 1 held every input 15 ps above its lower end. The tiles' broadcast
+and row load data (lower end 20 ps, upper end 650 and 600 ps) took hold
+buffers that pushed four ``bc_in_data`` pins of ``u_tile0`` and ``u_tile2``
+past their upper end: those pins lie between setup and hold, as
+runs/route_07_port_budgets.rst found. Attempt 2 keeps the margin to the scan
+inputs, the only ones that come straight from the top's ports; the rest get
+the repair's own hold margin (10 ps at the tree and global route, 5 at the
+ECO). Every row of flat timing passes, the lower ends included.
+
+Attempt 2's worst setup path is inside the gate unit
+(``u_gate.g_lane[2].u_left.s1_frac[0]`` to ``s2_product[23]``, +5.2 ps),
+with a hold buffer of 42.7 ps in front of the capture flop; route-top-9's
+worst was a DMA port path at +18.3. The change touched only partition pins,
+so the gate unit's loss comes from the hold repair taking another course, and
+it has not been traced further.
+
+What stands
+-----------
+
+The change is in the flow behind ``partition_lower_ends`` in
+``flow/config/palisade_tmu.tcl``, which is 0: with it off, the top's layout
+is route-top-9, bit-identical (checked by a rebuild), since the release's
+sign-off run covers that layout and no other. Attempt 2's layout is built
+with the switch at 1. It has had flat timing only; it needs the top's whole
+sign-off run, and its setup loss in the gate unit a look, before it can
+replace route-top-9. The row ``flat:budget:u_norm/input_min/*`` stays in
+``signoff/pending`` until then.
