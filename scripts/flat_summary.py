@@ -248,7 +248,8 @@ def main():
     for key in pending.unused():
         print(f"note: pending row {key} matches no failure and should be removed")
     failures = sum(row[4] == "FAIL" for row in table)
-    print(f"{len(table) - failures} passed, {failures} failed")
+    listed = sum(row[4] == "pending" for row in table)
+    print(f"{len(table) - failures - listed} passed, {listed} pending (failing, listed in signoff/pending), {failures} failed")
     return 1 if failures else 0
 
 
