@@ -86,9 +86,11 @@ What stands
 -----------
 
 The change is in the flow behind ``partition_lower_ends`` in
-``flow/config/palisade_tmu.tcl``, which is 0: with it off, the top's layout
-is route-top-9, bit-identical (checked by a rebuild), since the release's
-sign-off run covers that layout and no other. Attempt 2's layout is built
+``flow/config/palisade_tmu.tcl``, which is 0, since the release's sign-off run
+covers route-top-9 and no other layout. With it off, a rebuild of the top
+gave route-top-9 again: DEF, netlist and parasitics byte for byte, and a GDS
+whose 45.8 million records differ only in the dates of 708 library and
+structure headers. Attempt 2's layout is built
 with the switch at 1. It has had flat timing only; it needs the top's whole
 sign-off run, and its setup loss in the gate unit a look, before it can
 replace route-top-9. The row ``flat:budget:u_norm/input_min/*`` stays in
