@@ -11,8 +11,10 @@ The figures below come from the routed layouts ``route-top-9``,
 clock slew, port budgets and the top's budget-aware repair"), from sessions
 on the top's routed database and from the whole sign-off runs of the two
 partitions, and from the top's whole sign-off run on ``route-top-9`` (run
-record "Third whole sign-off").
-Each table names its run. Ports and registers are specified in the interface
+record "Third whole sign-off"). These layouts are release 1.0: the release
+run rebuilt them from a clean checkout and passed every level with the
+release bars, with the same figures (run record "First make signoff run, the
+release run"). Each table names its run. Ports and registers are specified in the interface
 specification, which these notes do not repeat.
 
 Views

@@ -47,33 +47,47 @@ Both from the same partitions as route-tile-12 and route-norm-9 (their DEFs
 and views are bit-identical to those), the top flow at four threads, then
 ``make flat-timing``.
 
-==============================  ============  ============  ============
-figure                          route-top-9   attempt 1     attempt 2
-==============================  ============  ============  ============
-lower-end margin                (not held)    15 ps, all    15 ps on
-                                              inputs        ``scan_in*``,
-                                                            0 elsewhere
-top flow setup / hold           +10.1 / +9.6  +3.6 / +9.7   +5.2 / +9.7
-flat setup func / bist          +18.3 / +10.2 +3.6 / +3.6   +5.2 / +5.2
-flat hold                       +9.6          +9.7          +9.7
-norm ``input_min``              -2.8          +25.0         +25.5
-least tile ``input_min``        +11.9         +36.1         +25.2
-tile ``bc_in_data`` upper end   566.9 of 650  662.1 of 650  pass (82.2
-                                              (FAIL, 4      left in
-                                              pins)         u_tile2)
-flat timing rows                71 + 1        66 pass,      72 pass
-                                pending       6 FAIL
-cells at the top                102,986       not kept      102,969
-==============================  ============  ============  ============
+=========================  ==================  ===================  ==============================
+figure                     route-top-9         attempt 1            attempt 2
+=========================  ==================  ===================  ==============================
+lower-end margin           not held            15 ps on all inputs  15 ps on scan_in*, 0 elsewhere
+top flow setup / hold      +10.1 / +9.6        +3.6 / +9.7          +5.2 / +9.7
+flat setup func / bist     +18.3 / +10.2       +3.6 / +3.6          +5.2 / +5.2
+flat hold                  +9.6                +9.7                 +9.7
+norm input_min             -2.8                +25.0                +25.5
+least tile input_min       +11.9               +36.1                +25.2
+tile bc_in_data upper end  566.9 of 650        662.1 of 650 (FAIL)  pass
+flat timing rows           69 pass, 3 pending  66 pass, 6 FAIL      72 pass
+cell area at the top       13,384.6 um2        13,478.8 um2         13,376.4 um2
+cells at the top           102,986             not kept             102,969
+=========================  ==================  ===================  ==============================
 
 Attempt 1 held every input 15 ps above its lower end. The tiles' broadcast
 and row load data (lower end 20 ps, upper end 650 and 600 ps) took hold
 buffers that pushed four ``bc_in_data`` pins of ``u_tile0`` and ``u_tile2``
 past their upper end: those pins lie between setup and hold, as
 runs/route_07_port_budgets.rst found. Attempt 2 keeps the margin to the scan
-inputs, the only ones that come straight from the top's ports; the rest get
+inputs, which come straight from the top's ports; the rest get
 the repair's own hold margin (10 ps at the tree and global route, 5 at the
 ECO). Every row of flat timing passes, the lower ends included.
+
+Attempt 2's layout, rebuilt the same (flow and flat figures equal), then had
+the timing checks of sign-off alone (``signoff run signoff/palisade_tmu.toml
+--only slack,electrical,clocks -j 3``, its own ``--out``), which all pass::
+
+    PASS  electrical   19 of 19 items passed, 2337 s
+    PASS  slack        63 of 63 items passed, 2338 s
+    PASS  clocks       24 of 24 items passed, 5202 s
+
+======================  ===============  ====================
+figure (sign-off)       route-top-9      attempt 2
+======================  ===============  ====================
+setup, SS               +16.8 ps         +13.5 ps (gate unit)
+hold, FF                +9.2 ps          +9.3 ps
+clock slew, TT          27.5 ps          32.1 ps
+port register skew, SS  25.7 ps          28.4 ps
+hold cells / rebuffers  13,362 / 20,325  13,861 / 19,512
+======================  ===============  ====================
 
 Attempt 2's worst setup path is inside the gate unit
 (``u_gate.g_lane[2].u_left.s1_frac[0]`` to ``s2_product[23]``, +5.2 ps),
@@ -91,7 +105,8 @@ covers route-top-9 and no other layout. With it off, a rebuild of the top
 gave route-top-9 again: DEF, netlist and parasitics byte for byte, and a GDS
 whose 45.8 million records differ only in the dates of 708 library and
 structure headers. Attempt 2's layout is built
-with the switch at 1. It has had flat timing only; it needs the top's whole
-sign-off run, and its setup loss in the gate unit a look, before it can
-replace route-top-9. The row ``flat:budget:u_norm/input_min/*`` stays in
+with the switch at 1 (route-top-11 in ``runs/runs.csv``; attempt 1 is
+route-top-10). It has had flat timing and sign-off's timing checks only; it
+needs the top's whole sign-off run, and its setup loss in the gate unit a
+look, before it can replace route-top-9. The row ``flat:budget:u_norm/input_min/*`` stays in
 ``signoff/pending`` until then.
