@@ -54,4 +54,8 @@ unexpected = sorted(set(missing) - set(black_boxes))
 if unexpected:
     raise SystemExit("merge_gds: no layout for " + " ".join(unexpected) + ", which are no black boxes")
 
-layout.write(out)
+# Without time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+layout.write(out, save)
