@@ -203,8 +203,9 @@ proc budget_max_delay {direction delay pins} {
 # wherever its own path from the pin is long, so during the top's hold repair each
 # input whose lower end binds tighter than the view gets a min delay that puts
 # its required time at the lower end plus a margin. partition_lower_end_margin
-# lists port patterns with their margins in ps; the first that matches counts,
-# and a port that none matches has none beyond the repair's hold margin.
+# lists port patterns with their margins in ps; the first that matches counts.
+# With partition_lower_end_only 1, a port that no pattern matches is left to
+# its view; otherwise it is held with no margin beyond the repair's own.
 
 # Mean insertion delay at FF from the clock pin, without the early derate, from
 # the partition's final figures: the registers' mean arrival less that at the
@@ -256,12 +257,16 @@ proc apply_partition_lower_ends {mode} {
       if {$port eq "clk" || [get_property $pin direction] ne "input"} continue
       set lower [port_lower_end $entries $port $mode $period]
       if {$lower eq {}} continue
-      set margin 0
+      set margin {}
       foreach {pattern value} $margins {
         if {[string match $pattern $port]} {
           set margin $value
           break
         }
+      }
+      if {$margin eq {}} {
+        if {[info exists ::partition_lower_end_only] && $::partition_lower_end_only} continue
+        set margin 0
       }
       set wanted [expr {$mean + $lower + $margin}]
       set arrival [pin_arrival_early $pin]

@@ -68,7 +68,9 @@ set partition_budget_margin 15     ;# ps kept inside each budget, for flat timin
 # Holding the inputs' lower ends too (1) clears norm's two early scan inputs in
 # flat timing, but changes the top's layout, which the release's sign-off run
 # does not cover; it stays off until such a run (runs/route_08_lower_ends.rst).
+# Only the ports that partition_lower_end_margin names are held (attempt 3).
 set partition_lower_ends 0
+set partition_lower_end_only 1
 # ps kept above each input's lower end at FF. Scan inputs come straight from the
 # top's ports, whose earliest arrival the flow's two-corner session reads 9.4 ps
 # later than flat timing, and the mean clock 5 ps earlier (route-top-9).
