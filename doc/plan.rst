@@ -315,9 +315,10 @@ between -1.3 and +1.5 ps (route-tile-9 to 11), and at 650 with ``-min 20``
 at +21.5 ps (route-tile-12). Outputs have ``-min 0``. Flat timing in
 route-top-9 finds two of norm's scan inputs 2.8 ps before its mean clock at
 FF, against their lower end of 0. The flat hold paths through them meet.
-The top's repair can hold the lower ends as well (``partition_lower_ends``);
-that layout, route-top-11, meets every lower end in flat timing but has no
-whole sign-off run, so the release keeps route-top-9 (run record "Lower ends
+The top's repair can hold the lower ends of named ports as well
+(``partition_lower_ends``); held on the scan inputs, route-top-12 meets every
+budget in flat timing but has no whole sign-off run, so the release keeps
+route-top-9 (run record "Lower ends
 of the partition input budgets at the top").
 
 Clocks

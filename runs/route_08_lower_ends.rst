@@ -43,24 +43,28 @@ a top port, so such a pin needs a margin of its own.
 Attempts
 --------
 
-Both from the same partitions as route-tile-12 and route-norm-9 (their DEFs
+All from the same partitions as route-tile-12 and route-norm-9 (their DEFs
 and views are bit-identical to those), the top flow at four threads, then
 ``make flat-timing``.
 
-=========================  ==================  ===================  ==============================
-figure                     route-top-9         attempt 1            attempt 2
-=========================  ==================  ===================  ==============================
-lower-end margin           not held            15 ps on all inputs  15 ps on scan_in*, 0 elsewhere
-top flow setup / hold      +10.1 / +9.6        +3.6 / +9.7          +5.2 / +9.7
-flat setup func / bist     +18.3 / +10.2       +3.6 / +3.6          +5.2 / +5.2
-flat hold                  +9.6                +9.7                 +9.7
-norm input_min             -2.8                +25.0                +25.5
-least tile input_min       +11.9               +36.1                +25.2
-tile bc_in_data upper end  566.9 of 650        662.1 of 650 (FAIL)  pass
-flat timing rows           69 pass, 3 pending  66 pass, 6 FAIL      72 pass
-cell area at the top       13,384.6 um2        13,478.8 um2         13,376.4 um2
-cells at the top           102,986             not kept             102,969
-=========================  ==================  ===================  ==============================
+=============================  ===================  ===================  ========================  ===================
+figure                         route-top-9          attempt 1            attempt 2                 attempt 3
+=============================  ===================  ===================  ========================  ===================
+layout                         release              route-top-10         route-top-11              route-top-12
+inputs held                    none                 all                  all                       scan_in* only
+margin                                              15 ps                15 ps scan_in*, 0 others  15 ps
+top flow setup / hold          +10.1 / +9.6         +3.6 / +9.7          +5.2 / +9.7               +12.5 / +8.8
+flat setup func / bist         +18.3 / +10.2        +3.6 / +3.6          +5.2 / +5.2               +18.5 / +18.5
+flat hold                      +9.6                 +9.7                 +9.7                      +8.8
+norm input_min                 -2.8                 +25.0                +25.5                     +24.6
+least tile input_min           +11.9                +36.1                +25.2                     +11.5
+least tile input budget left   83.1                 FAIL (662.1 of 650)  82.2                      15.3 (634.7 of 650)
+least tile output budget left  12.7 (600.0 of 613)  not kept             38.7                      2.1 (610.6 of 613)
+flat timing rows               69 pass, 3 pending   66 pass, 6 FAIL      72 pass                   72 pass
+cell area at the top, um2      13,384.6             13,478.8             13,376.4                  13,467.9
+cells at the top               102,986              not kept             102,969                   103,545
+hold cells / rebuffers         13,362 / 20,325      not kept             13,861 / 19,512           13,505 / 19,833
+=============================  ===================  ===================  ========================  ===================
 
 Attempt 1 held every input 15 ps above its lower end. The tiles' broadcast
 and row load data (lower end 20 ps, upper end 650 and 600 ps) took hold
@@ -69,7 +73,16 @@ past their upper end: those pins lie between setup and hold, as
 runs/route_07_port_budgets.rst found. Attempt 2 keeps the margin to the scan
 inputs, which come straight from the top's ports; the rest get
 the repair's own hold margin (10 ps at the tree and global route, 5 at the
-ECO). Every row of flat timing passes, the lower ends included.
+ECO). Every row of flat timing passes, the lower ends included, but the
+tiles' data pins still took hold buffers (the least tile lower end rose from
++11.9 to +25.2 ps), and the hold repair took another course through the
+gate unit (below). Attempt 3 (``partition_lower_end_only`` = 1) holds only
+the ports that the margin list names, the scan inputs, and leaves every other
+pin to its view as route-top-9 did: 40 pins are held in func where attempt 2
+held 965. Every row of flat timing passes, with setup back at +18.5 ps and
+the tiles' lower ends as in route-top-9; the least budget left is 2.1 ps, at
+``u_tile3/scan_out[11]`` (610.6 of 613 ps), and flat hold is +8.8 ps
+(``u_opstore.rd_data[658]`` to ``rd_data[659]``, a scan link).
 
 Attempt 2's layout, rebuilt the same (flow and flat figures equal), then had
 the timing checks of sign-off alone (``signoff run signoff/palisade_tmu.toml
@@ -104,9 +117,10 @@ The change is in the flow behind ``partition_lower_ends`` in
 covers route-top-9 and no other layout. With it off, a rebuild of the top
 gave route-top-9 again: DEF, netlist and parasitics byte for byte, and a GDS
 whose 45.8 million records differ only in the dates of 708 library and
-structure headers. Attempt 2's layout is built
-with the switch at 1 (route-top-11 in ``runs/runs.csv``; attempt 1 is
-route-top-10). It has had flat timing and sign-off's timing checks only; it
-needs the top's whole sign-off run, and its setup loss in the gate unit a
-look, before it can replace route-top-9. The row ``flat:budget:u_norm/input_min/*`` stays in
-``signoff/pending`` until then.
+structure headers (the GDS merge now writes none). With it at 1 and
+``partition_lower_end_only`` at 1, as committed, the flow builds attempt 3,
+route-top-12, the candidate to replace route-top-9; attempt 2 needs
+``partition_lower_end_only`` at 0. Route-top-12 has had flat timing and
+sign-off's slack, electrical and clocks checks (started at 07:16, still running at this commit); it needs the top's whole sign-off run, and then the release
+run again, before it can replace route-top-9. The row
+``flat:budget:u_norm/input_min/*`` stays in ``signoff/pending`` until then.
