@@ -121,6 +121,11 @@ structure headers (the GDS merge now writes none). With it at 1 and
 ``partition_lower_end_only`` at 1, as committed, the flow builds attempt 3,
 route-top-12, the candidate to replace route-top-9; attempt 2 needs
 ``partition_lower_end_only`` at 0. Route-top-12 has had flat timing and
-sign-off's slack, electrical and clocks checks (started at 07:16, still running at this commit); it needs the top's whole sign-off run, and then the release
+sign-off's slack and electrical checks, which pass (``signoff run
+signoff/palisade_tmu.toml --only slack,electrical,clocks -j 6``, its own
+``--out``: slack 63 of 63 and electrical 19 of 19 items passed, setup +16.4 ps
+at SS on ``dma_out_ready`` to ``u_dma.u_fifo.count[5]``, as in route-top-9,
+and hold +8.8 ps at FF; and its clocks check, 24 of 24 items passed: clock slew 27.9 ps at TT, port
+register skew 26.0 ps at SS); it needs the top's whole sign-off run, and then the release
 run again, before it can replace route-top-9. The row
 ``flat:budget:u_norm/input_min/*`` stays in ``signoff/pending`` until then.

@@ -70,4 +70,4 @@ route-tile-12,2026-12-23,tmu_tile,GDS,21.5,0,10.1,,0,7881,55626,broadcast and ro
 route-top-9,2026-12-23,palisade_tmu,GDS,10.1,0,9.6,,0,13385,102986,repair holds the partition pins to their budgets (ff12f1f); flat +18.3 func and +10.2 bist setup and +9.6 hold; every port of every copy within its budget; current
 route-top-10,2026-12-24,palisade_tmu,GDS,3.6,0,9.7,,,13479,,lower ends held 15 ps above on every partition input (runs/route_08_lower_ends.rst attempt 1); four tile bc_in_data pins over their upper end in flat timing; not kept
 route-top-11,2026-12-24,palisade_tmu,GDS,5.2,0,9.7,,,13376,102969,lower ends held with 15 ps on scan inputs only (partition_lower_ends = 1; attempt 2); flat: all 72 rows pass; sign-off timing checks pass (+13.5 ps setup); no whole sign-off run; not the release layout
-route-top-12,2026-12-24,palisade_tmu,GDS,12.5,0,8.8,,,13468,103545,lower ends held on the scan inputs only (partition_lower_ends = 1 with partition_lower_end_only = 1; attempt 3); flat: all 72 rows pass, setup +18.5 func and bist, hold +8.8; no whole sign-off run; not the release layout
+route-top-12,2026-12-24,palisade_tmu,GDS,12.5,0,8.8,,,13468,103545,lower ends held on the scan inputs only (partition_lower_ends = 1 with partition_lower_end_only = 1; attempt 3); flat: all 72 rows pass, setup +18.5 func and bist, hold +8.8; sign-off slack, electrical and clocks pass (+16.4 setup, +8.8 hold); no whole sign-off run; not the release layout
