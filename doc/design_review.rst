@@ -21,9 +21,9 @@ against the requirements.
      - The kit's SRAM models OR each write into the old word and start at X.
        A channel that rewrites an operand-store word with 2.0 over 1.0 reads
        256.0, and March C- fails every bank because words end all ones.
-     - Our own behavioural models for both SRAMs: a write replaces the word,
-       read data is X unless the previous edge was a read. The kit's models
-       are never compiled.
+     - The project's own behavioural models for both SRAMs: a write
+       replaces the word, read data is X unless the previous edge was a
+       read. The kit's models are never compiled.
      - Workload run over four channels with different data in each, so each
        half is rewritten; the BIST run. Both on RTL and netlists.
    * - R2

@@ -48,9 +48,9 @@ with its parasitics and, at the top, the partitions' own models of the same
 corner. They describe the func mode.
 
 The constraints of each level are a Tcl script that sources the sign-off
-helper and picks the mode from ``TMU_MODE``. For the hand-off we read that
-script on the routed database with its parasitics, once for each mode, and
-write it out with OpenROAD's ``write_sdc``. The result is plain SDC with every
+helper and picks the mode from ``TMU_MODE``. For the hand-off that script is
+read on the routed database with its parasitics, once for each mode, and
+written out with OpenROAD's ``write_sdc``. The result is plain SDC with every
 expression evaluated. The port delays name a register's clock pin as their
 ``-reference_pin``, so these files time the block with its own netlist and
 SPEF. A chip that uses the Liberty view needs only its own constraints at the
@@ -110,8 +110,8 @@ state, each through a two-flop synchronizer. In shift mode the tester runs
 both at 10 ns.
 
 The latency is the mean clock arrival at the block's registers, midway
-between the early and late arrival at each register's active edge. We read
-it on the routed database of ``route-top-9`` with its parasitics, one corner
+between the early and late arrival at each register's active edge. It is
+read on the routed database of ``route-top-9`` with its parasitics, one corner
 a session, with the partitions' views of the same corner. The range at SS
 runs from the earliest to the latest clock pin by the same measure, the
 partitions' clock pins and the SRAMs included.
@@ -188,7 +188,7 @@ reset         clock     minimum low               usable again
                                                   after the rise
 ============  ========  ========================  ==========================================
 
-At power-up we expect this sequence:
+At power-up this sequence is expected:
 
 * Hold ``test_mode`` and ``scan_en`` at 0 and start both clocks.
 * Hold ``rst_n`` and ``presetn`` low for at least their minimum lengths.

@@ -1,7 +1,7 @@
 Memory BIST over APB, RTL and routed netlists
 =============================================
 
-We ran the whole March C- BIST of the 42 SRAMs through the top's APB port
+The whole March C- BIST of the 42 SRAMs was run through the top's APB port
 alone, first on the RTL and then on the routed netlists of ``route-top-7``,
 ``route-tile-8`` and ``route-norm-8`` (107,059, 56,688 and 78,435 cells,
 netlist SHA-256 prefixes d907ada2d869, ab5ef03dd84d and 9473f330a3ff). The

@@ -4,10 +4,10 @@ Collar check, the rule on decoded selects
 The first collar rule counted, on every functional path into an SRAM pin,
 the merges (cells where BIST data enters) and the gates (cells whose side
 inputs are the BIST select alone), and passed a path with at most one of each.
-On the routed tile it failed six pins, and CI failed with it. We judged the
-rule too strict at gate level, replaced it and ran it on the current layouts:
-tile netlists 789e2959c29a (16:28) and 36d371658c9a (17:39), norm
-449345cb9cad and the top b2ba12c58c2e (SHA-256 prefixes). The two tile
+On the routed tile it failed six pins, and CI failed with it. The rule was
+judged too strict at gate level and replaced, and the new rule was run on the
+current layouts: tile netlists 789e2959c29a (16:28) and 36d371658c9a (17:39),
+norm 449345cb9cad and the top b2ba12c58c2e (SHA-256 prefixes). The two tile
 netlists come from the same synthesis and read alike.
 
 What the first rule found
@@ -21,7 +21,7 @@ The six pins were ``u_buf1``'s address bits. Bit 5 was reported as:
      _073754_ (AO221x2_ASAP7_75t_L, merge), _073742_ (NOR2x1_ASAP7_75t_R, gate),
      _073740_ (AND2x2_ASAP7_75t_R, gate)
 
-We traced the cone by hand. The AO221 computes ``A1 & A2 | B1 & B2 | C``:
+The cone was traced by hand. The AO221 computes ``A1 & A2 | B1 & B2 | C``:
 
 ======  ==================================================  ==============
 input   net                                                 as a function
@@ -58,8 +58,8 @@ allowance), and no gate or folded cell (a cell whose side inputs mix the
 select with functional signals) after it. A register inside the wrapper still
 fails. The reasons are in the collar check's notes.
 
-We added four faulty cases and kept the two that were there. Under the first
-rule, two of the new ones went unnoticed:
+Four faulty cases were added, and the two that were there were kept. Under
+the first rule, two of the new ones went unnoticed:
 
 =========================  ====================  ============================
 case                       first rule            new rule

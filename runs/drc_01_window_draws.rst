@@ -3,7 +3,7 @@ DRC on further draws of windows
 
 The sign-off deck checks a sample of 10 um windows: 36 of them or a fifth of
 the die, whichever is more (the tile 39 of 195, norm 47 of 234). On the final
-layouts of route-tile-12, route-norm-9 and route-top-9 we ran the drc check
+layouts of route-tile-12, route-norm-9 and route-top-9 the drc check was run
 alone twice more at each level, with ``--seed 2`` and ``--seed 3``, each with
 its own ``--out`` (``build/so-drc-LEVEL-sN``), beside the whole runs' own
 draw.

@@ -1,7 +1,7 @@
 First synthesis
 ===============
 
-We synthesized each level alone at ``DEPTH`` = 8 on 2026-12-22, from the RTL
+Each level was synthesized alone at ``DEPTH`` = 8 on 2026-12-22, from the RTL
 as it stood that evening, with the slow-corner Liberty and the func-mode
 constraints: ``tmu_tile`` and ``tmu_norm`` each with their two buffer SRAMs,
 and ``palisade_tmu`` with its 32 operand-store SRAMs and the five partitions
@@ -26,7 +26,7 @@ layout. Timing with ideal clocks and no repair reads -68 ps at the tile,
 -275 ps at norm and -191 ps at the top, so none of the levels has much in hand
 for placement.
 
-The RTL was still landing while we ran. Over the hour the norm count moved
+The RTL was still landing during these runs. Over the hour the norm count moved
 between 71,900 and 74,500 (one of those runs missed the clock by 103 ps), and
 the top fell from 67,400 to 56,700. The figures here all come from one snapshot
 of the RTL, taken at 21:20.
@@ -34,8 +34,8 @@ of the RTL, taken at 21:20.
 Sizing
 ------
 
-To apply the sizing rule we synthesized the same RTL again with ``DEPTH`` set
-to 4 and to 2 in a scratch copy of ``tmu_pkg``. Norm does not depend on
+To apply the sizing rule, the same RTL was synthesized again with ``DEPTH``
+set to 4 and to 2 in a scratch copy of ``tmu_pkg``. Norm does not depend on
 ``DEPTH``.
 
 =======  ========  ========  ============  ========  ================

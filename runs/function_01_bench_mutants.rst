@@ -75,5 +75,5 @@ about 2^10 of a BF16 rounding midpoint (about one element in 8,192); a
 model-driven search for such values, as for the variance carry, is the next
 test. Survivor 94 makes a far tile write one stray word into a left buffer
 during reset; every job loads its buffers before reading them and BIST starts
-with writes, so we found no port sequence that shows it. That is reasoning
+with writes, so no port sequence was found that shows it. That is reasoning
 from the RTL, not a proof.

@@ -1,7 +1,7 @@
 Placement flow bring-up
 =======================
 
-We brought the stage scripts up on netlists synthesized in the build folder
+The stage scripts were brought up on netlists synthesized in the build folder
 before the project's own synthesis targets existed: a stand-in tile with the
 real port list, two buffer SRAMs and a crude PE array (36,704 cells), then the
 tile RTL as it stood at 19:30 (50,948 cells), a stand-in norm (20,253 cells)

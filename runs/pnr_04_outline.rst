@@ -10,8 +10,8 @@ width.
 
 The width is the sum of the gate unit's strip, three SRAM column pairs (six
 SRAMs a column fit the height), the crossbar channel, two tiles, two channels
-and the norm column. Taller partitions make the die narrower, so we set the
-partition aspects from the die height that balances that sum:
+and the norm column. Taller partitions make the die narrower, so the
+partition aspects were set from the die height that balances that sum:
 
 * tile height = (core height - 3 x 12 um) / 2, about 142 um, which gives an
   aspect of 1.17 at the tile's area;

@@ -29,7 +29,7 @@ runs that differ in little, but the hot spot stays in the same channel.
 Two floorplan changes within the plan did not help. Spreading the tile's
 west and east pins over the full rows beside its SRAMs (the tile bus pins had
 been packed into 64 um in the middle of that edge) lowered the overflow once
-and then not again, and we kept it because it costs the tile nothing. Moving
+and then not again, and it was kept because it costs the tile nothing. Moving
 the tile's SRAM pair to the south edge, so that the two west tiles take their
 buses far apart, made it worse (tile overflow 66 against 15) and was
 withdrawn.
@@ -37,7 +37,7 @@ withdrawn.
 The trial with a 36 um channel between the store and the west tiles, in its
 own build folder, took the overflow from 40,000 to 1,845 and moved the tightest
 spot into a pair channel of the store. The die grows to 543.9 x 339.9 um
-(1.6:1), and setup slack stays at +30.7 ps. We ask for the plan's channel rule
-to allow that one channel (see the report). Until then the flow keeps
-``crossbar_channel`` at 12 um, and the floorplan check holds every channel to
-12 um.
+(1.6:1), and setup slack stays at +30.7 ps. A change to the plan's channel rule
+is requested to allow that one channel (see the report). Until then the flow
+keeps ``crossbar_channel`` at 12 um, and the floorplan check holds every
+channel to 12 um.

@@ -16,7 +16,7 @@ pair nearly all on M6, above the east pair's own SRAM pins.
    Total         12905318       1926938           14.93%             6 /  4 / 1386
    Tightest area (118.6, 201.8) (120.8, 204.1) um: 111% of what detailed routing can fill
 
-We opened the columns up. The settings now give the channel between two SRAMs
+The columns were opened up. The settings now give the channel between two SRAMs
 of a column (``sram_gap_y``, 11.5 um), and the floorplan adds it to the SRAM
 height found by query and rounds the pitch down to whole rows. That gives a
 53.46 um pitch and 11.46 um channels, inside the 12 um rule. A column of six
@@ -25,8 +25,8 @@ for the APB front end, the registers and the BIST controller shrinks from
 about 74 um to 26 um. The die does not change, because its width still sets
 it.
 
-We tried two pitches, each in a build folder of its own, before taking the
-wider one into the flow. The flow's run reproduced the trial exactly.
+Two pitches were tried, each in a build folder of its own, before the wider
+one was taken into the flow. The flow's run reproduced the trial exactly.
 
 ==========================  ===============  ===============  ================
 pitch (channel)             44 um (2 um)     48 um (6 um)     53.46 um (11.46)

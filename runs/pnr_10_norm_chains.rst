@@ -3,7 +3,7 @@ Norm with 40 scan chains
 
 Norm holds 12,948 flops. With ``NORM_SCAN_CHAINS`` at 28 its chains were 462
 or 463 long, over the limit of 350, and its floorplan check failed on them.
-The package constant is now 40, so we synthesized every level again. Norm's
+The package constant is now 40, so every level was synthesized again. Norm's
 ``scan_in`` and ``scan_out`` are 40 bits wide and the top's 193 bits. The
 norm settings stitch chains 0 to 39.
 

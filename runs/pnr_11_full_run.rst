@@ -1,8 +1,8 @@
 Full run of every level from a clean build
 ==========================================
 
-We emptied the build folders of ``tmu_tile``, ``tmu_norm`` and
-``palisade_tmu`` and ran the make targets that CI calls, one after the other,
+The build folders of ``tmu_tile``, ``tmu_norm`` and ``palisade_tmu`` were
+emptied and the make targets that CI calls were run, one after the other,
 with the flow as it stands after the crossbar region and the opened store
 columns. Every placed DEF and netlist came out byte for byte the same as in
 the run before, on which the early sign-off checks had been run, so their

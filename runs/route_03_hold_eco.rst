@@ -39,5 +39,5 @@ The ECO asks for 5 ps of hold margin, and repair pads the misses to about
 10 ps. Its detailed route went from 35 violations to none in three passes on
 the tile.
 
-Not checked: the router moved no clock wire that we saw, but the trunks were
-not compared before and after.
+Not checked: as far as was seen, the router moved no clock wire, but the
+trunks were not compared before and after.

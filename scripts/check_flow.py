@@ -29,7 +29,7 @@ def read_report(path):
     return items
 
 
-# Rows are KEY and reason. Keys with another check than ours belong to the
+# Rows are KEY and reason. Keys of checks other than this script's belong to the
 # sign-off command and are left to it.
 def read_pending(path):
     rows = []
