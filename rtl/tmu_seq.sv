@@ -272,16 +272,22 @@ module tmu_seq (
   end
 
   // CONTROL TO EDGE 2
+  // The valid flags are reset and the fields are not, so each has an array of its own.
   typedef struct packed {
     logic       bc_valid;
+    logic       ld_valid;
+  } valid_t;
+
+  typedef struct packed {
     logic       bc_first;
     logic       bc_last;
-    logic       ld_valid;
     logic [1:0] ld_tile;
     logic       ld_buf;
     logic [5:0] ld_addr;
   } ctl_t;
 
+  valid_t     valid_d;
+  valid_t     valid_q [3];
   ctl_t       ctl_d;
   ctl_t       ctl_q [3];
   logic [2:0] bc_rot_q [2];
@@ -290,10 +296,10 @@ module tmu_seq (
   logic       ld_odd_q [2];
 
   always_comb begin
-    ctl_d.bc_valid = issue;
+    valid_d.bc_valid = issue;
+    valid_d.ld_valid = ld_go;
     ctl_d.bc_first = group_first;
     ctl_d.bc_last = group_last;
-    ctl_d.ld_valid = ld_go;
     ctl_d.ld_tile = ld_word[5:4];
     ctl_d.ld_buf = ld_b;
     ctl_d.ld_addr = {ld_word[7:6], ld_word[3:0]};
@@ -301,39 +307,22 @@ module tmu_seq (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 3; i++) begin
-        ctl_q[i].bc_valid <= 1'b0;
-        ctl_q[i].ld_valid <= 1'b0;
-      end
+      for (int i = 0; i < 3; i++) valid_q[i] <= '0;
     end else begin
-      ctl_q[0].bc_valid <= ctl_d.bc_valid;
-      ctl_q[0].ld_valid <= ctl_d.ld_valid;
-      for (int i = 1; i < 3; i++) begin
-        ctl_q[i].bc_valid <= ctl_q[i-1].bc_valid;
-        ctl_q[i].ld_valid <= ctl_q[i-1].ld_valid;
-      end
+      valid_q[0] <= valid_d;
+      for (int i = 1; i < 3; i++) valid_q[i] <= valid_q[i-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    ctl_q[0].bc_first <= ctl_d.bc_first;
-    ctl_q[0].bc_last <= ctl_d.bc_last;
-    ctl_q[0].ld_tile <= ctl_d.ld_tile;
-    ctl_q[0].ld_buf <= ctl_d.ld_buf;
-    ctl_q[0].ld_addr <= ctl_d.ld_addr;
-    for (int i = 1; i < 3; i++) begin
-      ctl_q[i].bc_first <= ctl_q[i-1].bc_first;
-      ctl_q[i].bc_last <= ctl_q[i-1].bc_last;
-      ctl_q[i].ld_tile <= ctl_q[i-1].ld_tile;
-      ctl_q[i].ld_buf <= ctl_q[i-1].ld_buf;
-      ctl_q[i].ld_addr <= ctl_q[i-1].ld_addr;
-    end
+    ctl_q[0] <= ctl_d;
+    for (int i = 1; i < 3; i++) ctl_q[i] <= ctl_q[i-1];
   end
 
-  assign bc_valid = ctl_q[2].bc_valid;
+  assign bc_valid = valid_q[2].bc_valid;
   assign bc_first = ctl_q[2].bc_first;
   assign bc_last = ctl_q[2].bc_last;
-  assign ld_valid = ctl_q[2].ld_valid;
+  assign ld_valid = valid_q[2].ld_valid;
   assign ld_tile = ctl_q[2].ld_tile;
   assign ld_buf = ctl_q[2].ld_buf;
   assign ld_addr = ctl_q[2].ld_addr;
