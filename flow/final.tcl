@@ -55,12 +55,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set latency_mean_fast [expr {$latency_sum / $latency_count}]
 
-# The same at the clock port's loads, whose arrival is the SDC's driving cell,
-# which the top replaces with its own tree
+# The same at the clock port's loads at both corners, whose arrival is the SDC's
+# driving cell, which the top replaces with its own tree
 set port_fast 0.0
+set port_slow 0.0
 set port_loads [get_pins -quiet -of_objects [get_nets -quiet clk] -filter "direction == input"]
 if {[llength $port_loads]} {
   set port_fast [tcl::mathfunc::min {*}[lmap pin $port_loads { get_property $pin arrival_min_rise }]]
+  set port_slow [tcl::mathfunc::max {*}[lmap pin $port_loads { get_property $pin arrival_max_rise }]]
 }
 
 # REPORTS
@@ -89,4 +91,4 @@ write_stage_metrics final [list antenna_violations $antennas \
   setup_bist_slow_ps [format %.1f $setup_bist] hold_bist_fast_ps [format %.1f $hold_bist] \
   clock_latency_mean_ps [format %.1f $latency_mean] clock_latency_min_ps [format %.1f $latency_min] \
   clock_latency_max_ps [format %.1f $latency_max] clock_latency_mean_fast_ps [format %.1f $latency_mean_fast] \
-  clock_port_fast_ps [format %.1f $port_fast]]
+  clock_port_ps [format %.1f $port_slow] clock_port_fast_ps [format %.1f $port_fast]]

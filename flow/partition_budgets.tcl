@@ -60,15 +60,16 @@ proc port_lower_end {entries port mode period} {
   return {}
 }
 
-# Mean insertion delay of a partition's registers behind its clock pin, from its
-# final figures. Those count from the clock port, whose driving cell in the
-# partition's own SDC takes about 16 ps at SS, and carry the late derate, where
-# flat timing counts the mean between early and late.
+# Mean insertion delay of a partition's registers behind its clock pin at SS, from
+# its final figures: the registers' mean arrival less that at the clock port's
+# loads, which is the driving cell of the partition's own SDC (15.9 ps in the
+# tile, 3.5 ps in norm at 1.0). Both carry the late derate, where flat timing
+# counts the mean between early and late.
 proc partition_insertion {partition} {
   set source [open $::env(BUILD_ROOT)/$partition/final/metrics.txt]
   set figures [string map {\n " "} [read $source]]
   close $source
-  return [expr {([dict get $figures clock_latency_mean_ps] - 16.0) / 1.05}]
+  return [expr {([dict get $figures clock_latency_mean_ps] - [dict get $figures clock_port_ps]) / 1.05}]
 }
 
 # Latest arrival over both edges, or an empty string for an untimed pin
@@ -203,9 +204,8 @@ proc budget_max_delay {direction delay pins} {
 # wherever its own path from the pin is long, so during the top's hold repair each
 # input whose lower end binds tighter than the view gets a min delay that puts
 # its required time at the lower end plus a margin. partition_lower_end_margin
-# lists port patterns with their margins in ps; the first that matches counts.
-# With partition_lower_end_only 1, a port that no pattern matches is left to
-# its view; otherwise it is held with no margin beyond the repair's own.
+# lists port patterns with their margins in ps; the first that matches counts,
+# and a port that no pattern matches is left to its view.
 
 # Mean insertion delay at FF from the clock pin, without the early derate, from
 # the partition's final figures: the registers' mean arrival less that at the
@@ -264,10 +264,7 @@ proc apply_partition_lower_ends {mode} {
           break
         }
       }
-      if {$margin eq {}} {
-        if {[info exists ::partition_lower_end_only] && $::partition_lower_end_only} continue
-        set margin 0
-      }
+      if {$margin eq {}} continue
       set wanted [expr {$mean + $lower + $margin}]
       set arrival [pin_arrival_early $pin]
       set slack [get_property $pin slack_min]
