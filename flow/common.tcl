@@ -69,6 +69,11 @@ proc scan_twin {master_name} {
   return {}
 }
 
+# Spare cells (flow/spares.tcl) take no part in scan, repair or the cell counts.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_register {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getName] in {CLK CLKN}} {

@@ -9,7 +9,7 @@ PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 PNR_BUILD ?= build
 PNR_VT ?= LVT RVT SLVT
 PNR_LEVELS := tmu_tile tmu_norm palisade_tmu
-PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place report
+PNR_STAGES := floorplan pdn scan_swap spares global_place scan_stitch detail_place report
 PNR_CORNERS := slow typical fast
 
 # LEVELS
@@ -44,7 +44,8 @@ pnr_script = flow/$(2)$(if $(and $(filter floorplan pdn,$(2)),$(PNR_BLOCKS_$(1))
 # STAGE ORDER
 PNR_BEFORE_pdn := floorplan
 PNR_BEFORE_scan_swap := pdn
-PNR_BEFORE_global_place := scan_swap
+PNR_BEFORE_spares := scan_swap
+PNR_BEFORE_global_place := spares
 PNR_BEFORE_scan_stitch := global_place
 PNR_BEFORE_detail_place := scan_stitch
 PNR_BEFORE_report := detail_place
@@ -145,12 +146,16 @@ flow-top: $(foreach p,$(PNR_PARTITIONS),views-$(p))
 
 # The tile's settings with three faults: the check must fail on exactly these.
 BAD_FLOORPLAN_CONFIG := tests/cases/check_floorplan_bad_tile.tcl
-BAD_FLOORPLAN_FAILS := settings/utilization settings/layers settings/chain_limit
+BAD_FLOORPLAN_FAILS := settings/utilization settings/layers settings/chain_limit spares/unused
 BAD_FLOORPLAN_LOG := $(PNR_BUILD)/tmu_tile/check_floorplan_bad.log
+# The placed DEF with the first spare flop's output joined to its group's tie net
+BAD_FLOORPLAN_DEF := $(PNR_BUILD)/tmu_tile/check_floorplan_bad.def
 
 check-floorplan-bad: $(PNR_BUILD)/tmu_tile/detail_place/tmu_tile.odb
 	@echo "tmu_tile: floorplan check on $(BAD_FLOORPLAN_CONFIG)"
-	@if $(call pnr_env,tmu_tile) CHECK_CONFIG=$(CURDIR)/$(BAD_FLOORPLAN_CONFIG) \
+	@sed -e '/^NETS/,/^END NETS/s/^\( *- spare_0_hi \)/\1( spare_0_2 QN ) /' $(PNR_BUILD)/tmu_tile/detail_place/tmu_tile.def > $(BAD_FLOORPLAN_DEF)
+	@grep -q 'spare_0_hi ( spare_0_2 QN )' $(BAD_FLOORPLAN_DEF) || { echo "no spare net to edit in the DEF"; exit 1; }
+	@if $(call pnr_env,tmu_tile) CHECK_CONFIG=$(CURDIR)/$(BAD_FLOORPLAN_CONFIG) CHECK_DEF=$(abspath $(BAD_FLOORPLAN_DEF)) \
 	    $(PNR_VIEWER) -exit scripts/check_floorplan.tcl > $(BAD_FLOORPLAN_LOG) 2>&1; then \
 	  echo "the check passed a faulty configuration"; exit 1; \
 	fi

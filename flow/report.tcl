@@ -19,12 +19,16 @@ set hold_wns [worst_slack -min]
 set block [ord::get_db_block]
 set cell_area 0.0
 set cells 0
+set spare_cells 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[is_spare $inst]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr spare_cells
   } else {
     set cell_area [expr {$cell_area + $area}]
     if {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
@@ -55,5 +59,6 @@ puts $metrics [format "cell_area_um2 %.1f" $cell_area]
 puts $metrics [format "macro_area_um2 %.1f" $macro_area]
 puts $metrics [format "utilization %.4f" [expr {($cell_area + $macro_area) / $core_area}]]
 puts $metrics "cells $cells"
+puts $metrics "spare_cells $spare_cells"
 puts $metrics "overflow $overflow"
 close $metrics

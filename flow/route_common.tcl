@@ -87,7 +87,7 @@ proc repair_modes {setup_margin hold_margin args} {
   }
   foreach mode {func bist} {
     read_mode_sdc $mode
-    if {[llength $::env(BLOCKS)] && [info exists ::partition_lower_ends] && $::partition_lower_ends} {
+    if {[llength $::env(BLOCKS)] && [info exists ::partition_lower_end_margin]} {
       apply_partition_lower_ends $mode
     }
     repair_timing -hold -hold_margin $hold_margin
@@ -142,11 +142,16 @@ proc write_stage_metrics {stage {extra {}}} {
   set block [ord::get_db_block]
   set cell_area 0.0
   set cells 0
+  set spare_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} continue
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr cells
+    if {[is_spare $inst]} {
+      incr spare_cells
+    } else {
+      incr cells
+    }
   }
 
   set metrics [open $out/metrics.txt w]
@@ -156,6 +161,7 @@ proc write_stage_metrics {stage {extra {}}} {
   puts $metrics [format "hold_tns_ps %.1f" [total_negative_slack -min]]
   puts $metrics [format "cell_area_um2 %.1f" $cell_area]
   puts $metrics "cells $cells"
+  puts $metrics "spare_cells $spare_cells"
   foreach {key value} $extra {
     puts $metrics "$key $value"
   }

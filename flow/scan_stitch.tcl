@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set skip 0
+  set skip [is_spare $inst]
   foreach pattern $scan_exclude {
     if {[string match $pattern $name]} {
       set skip 1

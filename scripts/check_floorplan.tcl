@@ -42,7 +42,7 @@ foreach macro $::env(MACROS) {
 foreach block $::env(BLOCKS) {
   read_lef $::env(BUILD_ROOT)/$block/views/$block.lef
 }
-read_def $results/detail_place/$level.def
+read_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/detail_place/$level.def"}]
 set block [ord::get_db_block]
 proc um {value} {
   ord::dbu_to_microns $value
@@ -419,10 +419,34 @@ foreach {clock first last} $scan_groups {
   }
 }
 # Flops with an asynchronous clear stay plain; every other flop must be a scan flop on a chain.
+# Spare cells are counted apart, and must stay unused: outputs open, inputs on their
+# own group's tie nets, and fixed. The DEF that is read here does not carry the
+# dont_touch flag.
 set missed 0
 set plain {}
+set spares 0
+set used_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    regexp {^(spare_\d+)_} [$inst getName] -> group
+    set ok [expr {[$inst getPlacementStatus] eq "FIRM"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal] && ![string match TIE* $master] && $net ne "NULL"} {
+        set ok 0
+      }
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list ${group}_lo ${group}_hi])} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      lappend used_spares [$inst getName]
+    }
+    continue
+  }
   if {[string match SDF* $master] && ![dict exists $on_chain [$inst getName]]} {
     incr missed
   } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASR* $master]} {
@@ -433,6 +457,7 @@ verdict [expr {[llength $broken] == 0}] scan/connected "$chains chains traced fr
 verdict [expr {[llength $long] == 0}] scan/length "[dict size $on_chain] flops; [llength $long] chains over $plan_chain [lrange $long 0 3]"
 verdict [expr {$missed == 0 && [llength $plain] == 0}] scan/coverage \
   "$missed scan flops on no chain, [llength $plain] plain flops or latches [lrange $plain 0 3]"
+verdict [expr {[llength $used_spares] == 0}] spares/unused "$spares spare cells, [llength $used_spares] used or not fixed [lrange $used_spares 0 3]"
 verdict [expr {[llength $mixed] == 0}] scan/clocks "[llength $mixed] chains mix clocks [lrange $mixed 0 3]"
 verdict [expr {[llength $crossing] == 0}] scan/partitions "[llength $crossing] chains run into a partition [lrange $crossing 0 3]"
 verdict [expr {[llength $meta_tails] == 0}] scan/tails "[llength $meta_tails] chains end on a synchronizer's first stage"

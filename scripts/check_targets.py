@@ -13,7 +13,7 @@ PLAN = {
     "utilization": {"tmu_tile": 0.63, "tmu_norm": 0.64},
     "channels": {"plain_um": 12.0, "crossbar_um": 36.0, "crossbar_tiles": ["u_tile0", "u_tile2"]},
     "outline": {"aspect": 1.6},
-    "cells": {"slvt_share": 0.35},
+    "cells": {"slvt_share": 0.35, "spare_share": [0.008, 0.012]},
     "scan": {"chain_length": 350},
     "bist": {"active_macros": 12, "backgrounds": 2, "operations_per_word": 10,
              "groups": [[12, 256], [12, 256], [8, 256], [10, 64]]},
@@ -21,9 +21,9 @@ PLAN = {
 }
 TOP = "palisade_tmu"
 LAYOUT_ITEMS_PARTITION = ["utilization/floorplan", "utilization/final", "channels/plain", "cells/slvt",
-                          "scan/length", "scan/partitions"]
+                          "cells/spares", "scan/length", "scan/partitions"]
 LAYOUT_ITEMS_TOP = ["channels/plain", "channels/crossbar", "outline/aspect", "cells/slvt", "cells/slvt_chip",
-                    "scan/length", "scan/partitions"]
+                    "cells/spares", "scan/length", "scan/partitions"]
 
 results = []
 
@@ -114,7 +114,7 @@ def check_utilization(level, layout, outline_path, plan):
         return
     core_w, core_h = size_um(layout, layout["core"])
     site_w = um(layout, layout["site"][0])
-    final = (area_um2(layout, "logic") + area_um2(layout, "sram")) / (core_w * core_h)
+    final = (area_um2(layout, "logic") + area_um2(layout, "spare") + area_um2(layout, "sram")) / (core_w * core_h)
 
     if not outline_path or not Path(outline_path).is_file():
         unmeasured("utilization/floorplan", f"no floorplan outline report ({outline_path})")
@@ -257,6 +257,17 @@ def check_slvt(level, layout, partitions, plan):
 
 
 # SCAN CHAINS
+# Spare cells are counted apart from the logic, so that the cell counts stay
+# comparable with the plan's estimates.
+def check_spares(level, layout, plan):
+    low, high = plan["cells"]["spare_share"]
+    logic = count(layout, "logic")
+    spares = count(layout, "spare")
+    share = spares / logic if logic else 0.0
+    verdict(low <= share <= high, "cells/spares",
+            f"{spares:,} spare cells beside {logic:,} logic cells ({share:.2%}); plan {low:.1%} to {high:.1%}")
+
+
 def read_chains(path):
     chains = {}
     for line in Path(path).read_text().splitlines()[1:]:
@@ -268,7 +279,8 @@ def read_chains(path):
 
 def count_netlist_scan_flops(path):
     text = Path(path).read_text()
-    return len(re.findall(r"^\s*SDF\w*\s+\S+\s*\(", text, re.MULTILINE))
+    names = re.findall(r"^\s*SDF\w*\s+(\S+)\s*\(", text, re.MULTILINE)
+    return sum(1 for name in names if not re.fullmatch(r"\\?spare_\d+_\d+", name))
 
 
 def check_scan(level, layout, chains_path, netlist_path, plan):
@@ -520,6 +532,7 @@ def main():
         check_channels(args.level, layout, plan)
         check_outline(args.level, layout, plan)
         check_slvt(args.level, layout, partitions, plan)
+        check_spares(args.level, layout, plan)
         check_scan(args.level, layout, args.chains, args.netlist, plan)
     else:
         layout = None

@@ -21,8 +21,8 @@ set site [[lindex [$block getRows] 0] getSite]
 record site [$site getWidth] [$site getHeight]
 
 # CELLS
-# Standard cells are counted by threshold, taken from the master's suffix. Fill, taps
-# and end caps are kept apart, since they are no logic.
+# Standard cells are counted by threshold, taken from the master's suffix. Fill, taps,
+# end caps and spare cells are kept apart, since they are no logic.
 proc cell_kind {master} {
   set type [$master getType]
   if {[$master isFiller] || $type eq "CORE_SPACER"} {
@@ -61,6 +61,10 @@ foreach inst [$block getInsts] {
   }
   set vt other
   regexp {_(SL|L|R)$} $name -> vt
+  if {[string match spare_* [$inst getName]]} {
+    tally_add "spare $vt" $area
+    continue
+  }
   if {[string match SDF* $name]} {
     incr scan_flops
   }

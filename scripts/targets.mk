@@ -85,10 +85,10 @@ targets-force:
 .PHONY: targets targets-force
 
 # FAULTY SETTINGS
-# The tile held to two limits far under its figures: the check must fail on exactly
+# The tile held to three limits far from its figures: the check must fail on exactly
 # these items, which pass under the plan's limits, and judge every other item alike.
 TARGETS_BAD_SETTINGS := tests/cases/targets_bad_tile.toml
-TARGETS_BAD_FAILS := cells/slvt scan/length
+TARGETS_BAD_FAILS := cells/slvt cells/spares scan/length
 TARGETS_BAD_DIR := $(TARGETS_BUILD)/tmu_tile/bad
 targets_space := $(subst ,, )
 targets_verdicts = awk '$$1 ~ /^(PASS|FAIL)$$/ {print $$1, $$2}' $(1) | \

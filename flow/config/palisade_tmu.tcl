@@ -65,15 +65,12 @@ set setup_margin 10
 
 # PARTITION PORT BUDGETS
 set partition_budget_margin 15     ;# ps kept inside each budget, for flat timing against the flow
-# Holding the inputs' lower ends too (1) clears norm's two early scan inputs in
-# flat timing, but changes the top's layout, which the release's sign-off run
-# does not cover; it stays off until such a run (runs/route_08_lower_ends.rst).
-# Only the ports that partition_lower_end_margin names are held (attempt 3).
-set partition_lower_ends 0
-set partition_lower_end_only 1
-# ps kept above each input's lower end at FF. Scan inputs come straight from the
-# top's ports, whose earliest arrival the flow's two-corner session reads 9.4 ps
-# later than flat timing, and the mean clock 5 ps earlier (route-top-9).
+# Inputs held to their lower ends at FF too, with the ps kept above them. Scan
+# inputs come straight from the top's ports, whose earliest arrival the flow's
+# two-corner session reads 9.4 ps later than flat timing, and the mean clock 5 ps
+# earlier (route-top-9). Data inputs are left to the partitions' views, since
+# holding them cost the tiles' broadcast paths their setup margin
+# (runs/route_08_lower_ends.rst).
 set partition_lower_end_margin {scan_in* 15}
 
 # SCAN
@@ -83,3 +80,19 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {}
 set test_ports {scan_en test_mode}
+
+# SPARE CELLS
+# Groups of 19 cells (flow/spares.tcl), about 1% of the cells: 44 spread over the
+# free rows and 10 beside the APB registers, the sequencer and the DMA logic (um,
+# from route-top-12's placement). Groups of one row stay out of the 12 um
+# channels, which the boundary registers and repeaters need: groups of two rows
+# there cost 85 to 170 ps at placement (runs/route_09_spare_cells.rst). The DMA
+# groups sit at its east end by the pins: at its centre (485, 53) they cost 61 ps
+# at placement, on the paths from dma_in_valid.
+set spare_rows 1
+set spare_groups 44
+set spare_extra {
+  apb_registers 172 158 4
+  sequencer     168 181 3
+  dma           515 40  3
+}

@@ -39,3 +39,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {}
 set test_ports {scan_en test_mode}
+
+# SPARE CELLS
+# Groups of 19 cells (flow/spares.tcl), about 1% of the cells, spread over the free rows
+set spare_rows 2
+set spare_groups 29
+set spare_extra {}
