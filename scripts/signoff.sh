@@ -11,10 +11,10 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 # THREADS
 # 15 cores and 48 GB: two partition runs of four jobs beside the top's flow at
-# four threads, then the top's run at eight beside the scripts at four.
+# four threads, then the top's run at twelve once the scripts are done.
 FLOW_THREADS=4
 PART_JOBS=4
-TOP_JOBS=8
+TOP_JOBS=12
 
 # RELEASE
 # Each level's whole run writes its figures to runs/signoff.csv (--record). With
