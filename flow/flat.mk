@@ -82,6 +82,15 @@ flat-timing:
 	@$(flat_summary) --modes $(FLAT_MODES) --pending $(FLAT_PENDING) \
 	  > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; exit $$status
 
+# Least margin of each port group of the plan's budget table, from the runs above
+flat_budget_table := $(FLAT_BUILD)/budget_table.rst
+
+budget-table:
+	@python3 scripts/budget_margins.py --build $(FLAT_BUILD) $(addprefix --budget ,$(FLAT_BUDGETS)) \
+	  > $(flat_budget_table).new || { rm -f $(flat_budget_table).new; exit 1; }
+	@mv $(flat_budget_table).new $(flat_budget_table)
+	@cat $(flat_budget_table)
+
 # A tile budget that no copy can meet: the summary must fail on exactly these rows.
 BAD_FLAT_BUDGET := tests/cases/flat_budget_tight_tile.toml
 BAD_FLAT_FAILS := flat:budget:u_tile0/input/func flat:budget:u_tile1/input/func \
@@ -102,5 +111,5 @@ flat-timing-bad: $(FLAT_BUILD)/func-slow/figures.csv
 	  { echo "failures other than $(BAD_FLAT_FAILS)"; exit 1; }
 	@echo "flat-timing-bad: failed as expected"
 
-.PHONY: flat-timing flat-timing-bad FORCE
+.PHONY: flat-timing flat-timing-bad budget-table FORCE
 FORCE:
