@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/check.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/metal_only.mk
 
 # SOURCES
 RTL_LIST := tests/top/files.f
