@@ -284,3 +284,34 @@ buffer is closed. The top answers each ``gate_req`` with 32 ``gate_valid``
 cycles, with gaps allowed; norm emits one ``out_`` beat for every two gate
 cycles at a fixed latency. After the beat with ``raw_end`` has been drained,
 norm's counters are back at their reset state for the next job.
+
+Outputs in reset and between beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's own reset sets the flags below, so they can be checked at its
+ports without the rest of the top. If ``rst`` is high at a rising ``clk``
+edge, each of these outputs is low after each of the next two edges. They are
+therefore low through a whole reset, from the second edge after ``rst`` rises,
+and for the first two cycles after it falls.
+
+=================  =========  ===============================================
+output             partition  note
+=================  =========  ===============================================
+``bc_out_rd_en``   tile       only with ``fwd_en`` high
+``bc_out_valid``   tile       only with ``fwd_en`` high
+``ld_out_valid``   tile       only with ``fwd_en`` high
+``res_valid``      tile
+``raw_free``       norm
+``gate_req``       norm
+``out_valid``      norm
+=================  =========  ===============================================
+
+The ``bc_out_`` and ``ld_out_`` registers are clocked through a clock gate
+that ``fwd_en`` enables. In ``u_tile1`` and ``u_tile3``, where ``fwd_en`` is
+tied low, they keep their power-up values, and the top leaves them open.
+
+``out_data``, ``out_last`` and ``out_nan`` change only on an edge after which
+``out_valid`` is high, or on the edge after an edge with ``rst`` high. Between
+beats they hold the values of the last beat, so ``out_last`` stays high after
+the last beat of a pair until the next beat. They have no reset and are
+undefined until the first beat.

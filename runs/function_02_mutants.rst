@@ -2,12 +2,13 @@ Mutant survivors of the function checks
 =======================================
 
 The last whole sign-off runs left eleven survivors in the mutant check: two at
-the top, five in norm and four in the tile. We wrote each one into the RTL as a
-patch (``tests/cases/mutant_*.patch``), ran the top bench on a patched copy
-through the bench runner (``make mutants-caught``, ``make mutants-open``), and
-then ran the sign-off's own bench, coverage and mutant checks for each level
-alone (``signoff run signoff/LEVEL.toml -j 4 --only bench,coverage,mutants
---out build/mutant-tests/so-LEVEL``). The RTL is unchanged. Three survivors are
+the top, five in norm and four in the tile. Each one is written into the RTL as
+a patch (``tests/cases/mutant_*.patch``). The top bench was run on a patched
+copy through the bench runner (``make mutants-caught``, ``make
+mutants-open``), and then the sign-off's own bench, coverage and mutant checks
+were run for each level alone (``signoff run signoff/LEVEL.toml -j 4 --only
+bench,coverage,mutants --out build/mutant-tests/so-LEVEL``). The RTL is
+unchanged. Three survivors are
 now caught, and eight change nothing that the top's ports can show. By hand,
 ``make mutants-caught`` took 2.5 minutes and ``make mutants-open`` 8.3 minutes,
 each case a build of about a minute and its runs.
@@ -70,8 +71,8 @@ channels land within 1/64:
    norm job 4: 183 rounding-pair channels within 1/64 of an F ulp of a step, 479 more within 1/8
 
 Even so, the first version of these pairs caught the mutant in only 4 of the
-lane's channels. We applied the mutant's error as a fixed +2^10 and as a fixed
--2^10 instead, and each gave about twelve mismatches in lane 0, so the search
+lane's channels. With the mutant's error applied as a fixed +2^10 and as a
+fixed -2^10 instead, each gave about twelve mismatches in lane 0, so the search
 was right. The cause is that next to a step a low bit of the carry-save sum
 mostly equals the product's own bit (bit 10 is 1 just below a step and 0 just
 above it), so an inverted bit nearly always moves the product away from the
@@ -154,7 +155,7 @@ none of these mutants fails a run.
 A bench on a partition's own ports could see survivors 1 and 90, and the
 tile's copy of 94, but only if it checked the outputs during reset and between
 beats, which PALISADE-TMU interface does not define. Sign-off would count
-such a bench only as an extra bench, and not at a release. We did not add one.
+such a bench only as an extra bench, and not at a release. None was added.
 
 Open and weak points
 --------------------
@@ -169,3 +170,176 @@ Open and weak points
   carry of the ``ve`` addition in the statistics, stay uncovered as before.
 * ``make mutants-open`` only shows that the bench misses the eight. The
   reasons in the table above come from reading the RTL, not from a proof.
+
+Partition checks
+----------------
+
+The top bench now holds assertions on the ports of every partition instance
+(``u_tile0`` to ``u_tile3`` and ``u_norm``) and one on norm's gate requests,
+in ``tb/tmu_tb_partition_checks.sv``. The port rules are the ones that
+PALISADE-TMU interface (Partition ports, Outputs in reset and between beats)
+now states. The RTL is unchanged. "After rst" below means after each of the
+two edges that follow an edge with ``rst`` high.
+
+========================  =================================================  ========================================
+assertion                 rule                                               fails on (patch, run)
+========================  =================================================  ========================================
+``a_bc_out_rd_en_reset``  tile: ``bc_out_rd_en`` low after rst, with         ``mutant_tile_bc_out_rd_en_reset``,
+                          ``fwd_en`` high                                    workload
+``a_bc_out_valid_reset``  tile: ``bc_out_valid`` the same                    ``partition_tile_bc_out_valid_reset``,
+                                                                             workload
+``a_ld_out_valid_reset``  tile: ``ld_out_valid`` the same                    ``mutant_top_tile2_ld_out_valid_reset``,
+                                                                             workload
+``a_res_valid_reset``     tile: ``res_valid`` low after rst                  ``partition_tile_res_valid_reset``,
+                                                                             workload
+``a_raw_free_reset``      norm: ``raw_free`` low after rst                   ``partition_norm_raw_free_reset``,
+                                                                             workload
+``a_gate_req_reset``      norm: ``gate_req`` low after rst                   ``partition_norm_gate_req_reset``,
+                                                                             workload
+``a_out_valid_reset``     norm: ``out_valid`` low after rst                  ``partition_norm_out_valid_reset``,
+                                                                             workload
+``a_out_fields_hold``     norm: ``out_data``, ``out_last`` and ``out_nan``   ``mutant_norm_out_last_idle``, norm
+                          keep their values while ``out_valid`` is low,
+                          but for the edge after an edge with ``rst`` high
+``a_gate_after_stats``    inside norm: a gate request only for a pair whose  ``mutant_norm_ready7_inverted``, norm
+                          statistics have finished since its last request
+========================  =================================================  ========================================
+
+The five ``partition_*`` patches in ``tests/cases`` set one output in its
+reset branch. They exist only as bad inputs, because no survivor reaches those
+five rules. ``make partition-checks-bad`` runs all nine patches and passes only
+if each one fails a run through the assertion named beside it. Given a wrong
+pairing (``PARTITION_CHECK_CASES=partition_norm_raw_free_reset:a_gate_req_reset``)
+the target fails as it should.
+
+A failed assertion calls ``$error``, which stops a Verilator run with a
+nonzero exit. It is also counted into the verdict, so a run in the project's
+simulator ends with BENCH FAIL and exit 1.
+
+Where the checks are compiled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks name signals inside ``dut``, so they are compiled only where
+``TMU_PARTITION_CHECKS`` is defined. ``tb/files.f`` defines it for ``make
+bench-sim``, and the bench runner for ``make bench-verilator``, the mutant
+targets and ``make partition-checks-bad``. Each run prints whether the checks
+were compiled, and these targets fail a run whose log does not show them.
+
+The sign-off builds its bench without them, for three reasons. Its design check
+refuses a bench that reaches inside the design (item ``bench/inside``). Its
+mutant check simulates a flattened copy of the RTL whose nets are renamed, and
+its gate-level check a flat netlist in which each partition is an instance
+under another name. A hierarchical name that is missing would stop those
+builds. With the checks left out, the design check passes:
+
+.. code-block:: text
+
+   signoff run signoff/palisade_tmu.toml -j 4 --only design --out build/mutant-tests/so-design-palisade_tmu
+   PASS  design       14 of 14 items passed, 58 s
+
+Its runs print ``partition checks not compiled (TMU_PARTITION_CHECKS
+undefined)``, which the project's targets would refuse. The four survivors
+that the checks catch are therefore caught only by the project's own targets,
+and the sign-off's mutant figures do not count them.
+
+Survivors
+~~~~~~~~~
+
+==========  ==============  ===============================================
+survivor    before          now
+==========  ==============  ===============================================
+top 94      open            caught by ``a_ld_out_valid_reset`` (``u_tile2``)
+norm 1      open            caught by ``a_out_fields_hold``
+norm 15     open            caught by ``a_gate_after_stats`` (pair 7)
+tile 90     open            caught by ``a_bc_out_rd_en_reset`` (``u_tile0``)
+norm 103    open            open, equivalent by argument only
+norm 112    open            open, changes no partition port
+tile 96     open            open, changes no partition port
+tile 99     open            open, changes no partition port
+==========  ==============  ===============================================
+
+Survivors 112, 96 and 99 change registers inside a partition (a drain token,
+``operand_valid`` and one PE's ``product_valid``) for a cycle or two during or
+after a reset, and the reasons under Not caught still hold at the partition's
+ports. An assertion on the register itself would catch each one, but it would
+only restate the reset line that the mutant changes, so none was added.
+
+For norm 103, the equivalence checker was run by hand on ``tmu_norm_stats``
+alone. The reference was the original RTL, and the candidate was the mutated
+RTL after synthesis. Three settings were tried: power-up states matched
+freely, a reset on ``rst`` for one cycle, and that reset with the unreset
+registers chosen after it. Each ended with no answer (exit 2), after 342 s,
+558 s and 592 s. In each, the checker found no relation between the two
+``vn_zero_q`` registers that it could prove, and also found no run in which
+the outputs differ.
+
+The project's equivalence targets compare a level's netlist with its RTL.
+They can't take a mutated copy of the RTL without a change to the synthesis
+script, so they were not used. Norm 103 is equivalent by the argument under
+Not caught, and is not proved.
+
+Runs
+~~~~
+
+.. code-block:: text
+
+   make bench-sim               10 of 10 runs pass, 23.0 s
+   make bench-verilator         clean: all 10 runs pass, 52 s
+   make mutants-caught          7 of 7 caught, 29 s with the builds of earlier runs
+   make mutants-open            4 of 4 survive all 10 runs, 51 s with the builds of earlier runs
+   make partition-checks-bad    9 of 9 fail through their assertion, 3 min 14 s
+
+   mutant_top_tile2_ld_out_valid_reset: FAIL  +test=workload +seed=1
+   %Error: tmu_tb_partition_checks.sv:36: Assertion failed in tmu_tb.u_tile2_checks.a_ld_out_valid_reset
+   mutant_norm_ready7_inverted: FAIL  +test=norm +seed=3
+   %Error: tmu_tb_partition_checks.sv:125: Assertion failed in tmu_tb.u_norm_checks.a_gate_after_stats:
+     ... gate request for pair 7 before its statistics were done
+
+The nine patches were also run in the project's simulator, each on the run
+that catches it. Each ended with exit 1 and BENCH FAIL, and the first error
+named the same assertion and instance as in Verilator (``u_tile2`` for top 94,
+``u_tile0`` for the patches of every tile, ``u_norm`` for the rest).
+
+The sign-off's own checks were run again for each level, one at a time
+(``signoff run signoff/LEVEL.toml -j 4 --only bench,coverage,mutants --out
+build/mutant-tests/so-LEVEL``). They build the bench without the partition
+checks, and the mutant draws are the same as in the first round, so every
+figure is the first round's but for the top's line coverage:
+
+==============  ==================  ==================  =====================  ============
+level           all                 control             lines, branches        mutants
+==============  ==================  ==================  =====================  ============
+palisade_tmu    30 of 30 (100%)     19 of 20 (95%)      99.196%, 98.107%       757 s
+tmu_norm        28 of 30 (93.3%)    18 of 20 (90%)      99.396%, 98.134%       508 s
+tmu_tile        30 of 30 (100%)     17 of 20 (85%)      100%, 100%             260 s
+==============  ==================  ==================  =====================  ============
+
+.. code-block:: text
+
+   palisade_tmu: note: survivor 94 (control): rtl/tmu_tile.sv:191: bit 0 of a constant inverted ...
+   tmu_norm: note: survivor 1 (all), survivor 15 (all), survivor 103 (control), survivor 112 (control)
+   tmu_tile: note: survivor 90 (control), survivor 96 (control), survivor 99 (control)
+
+The top's lines read 1728 of 1742 (99.196%) against 99.203% in the first
+round. The run was made on a checkout in which ``rtl/tmu_seq.sv`` holds a
+change that is not part of this record, and the difference was not traced
+further. The RTL simulation time of the ten runs
+was 15.3 s at the top, 12.9 s for norm and 14.0 s for the tile.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The sign-off still counts all eight as survivors, because its bench cannot
+  hold the partition checks. A bench of a partition's own ports, entered in
+  the level's sign-off configuration as an extra bench, would count there,
+  though not at a release. None was written.
+* In ``u_tile1`` and ``u_tile3`` the three forwarding rules never apply,
+  because ``fwd_en`` is tied low, so those checks are vacuous there.
+* The reset rules are checked from the eighth ``clk`` edge, when the bench's
+  assertion window opens. The first reset lasts past that edge, so it is
+  checked from then on, and so is every later one.
+* ``a_gate_after_stats`` reads norm's internal names (``rst_q``,
+  ``stats_done``, ``stats_pair``, ``request``, ``request_pair``). A change of
+  these names in the RTL stops the build, and the runner then exits 2.
+* Norm 103 is not proved equivalent, and norm 112, tile 96 and tile 99 stay
+  open.

@@ -45,6 +45,81 @@ module tmu_tb;
     .scan_out      (scan_out)
   );
 
+  // PARTITION CHECKS
+  // These reach inside dut, so they are compiled only with TMU_PARTITION_CHECKS, which tb/files.f
+  // and tests/mutants/run.sh define. Sign-off's builds leave it out, because its bench may not reach
+  // inside the design and its netlists and mutated RTL lack these names.
+`ifdef TMU_PARTITION_CHECKS
+  tmu_tb_tile_checks u_tile0_checks (
+    .clk         (bus.clk),
+    .rst         (dut.u_tile0.rst),
+    .fwd_en      (dut.u_tile0.fwd_en),
+    .bc_out_rd_en(dut.u_tile0.bc_out_rd_en),
+    .bc_out_valid(dut.u_tile0.bc_out_valid),
+    .ld_out_valid(dut.u_tile0.ld_out_valid),
+    .res_valid   (dut.u_tile0.res_valid)
+  );
+
+  tmu_tb_tile_checks u_tile1_checks (
+    .clk         (bus.clk),
+    .rst         (dut.u_tile1.rst),
+    .fwd_en      (dut.u_tile1.fwd_en),
+    .bc_out_rd_en(dut.u_tile1.bc_out_rd_en),
+    .bc_out_valid(dut.u_tile1.bc_out_valid),
+    .ld_out_valid(dut.u_tile1.ld_out_valid),
+    .res_valid   (dut.u_tile1.res_valid)
+  );
+
+  tmu_tb_tile_checks u_tile2_checks (
+    .clk         (bus.clk),
+    .rst         (dut.u_tile2.rst),
+    .fwd_en      (dut.u_tile2.fwd_en),
+    .bc_out_rd_en(dut.u_tile2.bc_out_rd_en),
+    .bc_out_valid(dut.u_tile2.bc_out_valid),
+    .ld_out_valid(dut.u_tile2.ld_out_valid),
+    .res_valid   (dut.u_tile2.res_valid)
+  );
+
+  tmu_tb_tile_checks u_tile3_checks (
+    .clk         (bus.clk),
+    .rst         (dut.u_tile3.rst),
+    .fwd_en      (dut.u_tile3.fwd_en),
+    .bc_out_rd_en(dut.u_tile3.bc_out_rd_en),
+    .bc_out_valid(dut.u_tile3.bc_out_valid),
+    .ld_out_valid(dut.u_tile3.ld_out_valid),
+    .res_valid   (dut.u_tile3.res_valid)
+  );
+
+  tmu_tb_norm_checks u_norm_checks (
+    .clk         (bus.clk),
+    .rst         (dut.u_norm.rst),
+    .raw_free    (dut.u_norm.raw_free),
+    .gate_req    (dut.u_norm.gate_req),
+    .out_valid   (dut.u_norm.out_valid),
+    .out_data    (dut.u_norm.out_data),
+    .out_last    (dut.u_norm.out_last),
+    .out_nan     (dut.u_norm.out_nan),
+    .rst_q       (dut.u_norm.rst_q),
+    .stats_done  (dut.u_norm.stats_done),
+    .stats_pair  (dut.u_norm.stats_pair),
+    .request     (dut.u_norm.request),
+    .request_pair(dut.u_norm.request_pair)
+  );
+
+  localparam string PARTITION_CHECKS = "partition checks compiled";
+
+  function automatic int partition_failures();
+    return u_tile0_checks.failures + u_tile1_checks.failures + u_tile2_checks.failures +
+           u_tile3_checks.failures + u_norm_checks.failures;
+  endfunction
+`else
+  localparam string PARTITION_CHECKS = "partition checks not compiled (TMU_PARTITION_CHECKS undefined)";
+
+  function automatic int partition_failures();
+    return 0;
+  endfunction
+`endif
+
   // PLUSARGS
   function automatic real plusarg_period();
     real value;
@@ -132,8 +207,12 @@ module tmu_tb;
     bench = new(bus);
     bench.seed_generators(plusarg_seed());
     bus.note($sformatf("test %s, seed %0d, clk period %0.3f ns", name, plusarg_seed(), plusarg_period()));
+    bus.note(PARTITION_CHECKS);
     bench.run(name);
     repeat (10) @(posedge bus.pclk);
+    if (partition_failures() != 0) begin
+      bus.fail($sformatf("%0d partition check failures", partition_failures()));
+    end
     if (bus.errors == 0) begin
       $display("BENCH PASS");
     end else begin
