@@ -22,6 +22,8 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|ICG)")
+# Spare cells for metal-only changes, unused and off every chain (flow/spares.tcl)
+SPARE = re.compile(r"^\\?spare_\d+_\d+$")
 
 
 class NetlistError(Exception):
@@ -385,19 +387,21 @@ class Design:
         return chains, used
 
     def scan_flops(self):
-        scan, other = [], []
+        scan, other, spares = [], [], []
 
         def walk(module_name, prefix):
             for master, instance, pins in self.modules[module_name].instances:
                 if master in self.modules:
                     walk(master, prefix + instance + ".")
+                elif SPARE.match(instance) and (SCAN_FLOP.match(master) or PLAIN_SEQUENTIAL.match(master)):
+                    spares.append(prefix + instance)
                 elif SCAN_FLOP.match(master):
                     scan.append(prefix + instance)
                 elif PLAIN_SEQUENTIAL.match(master):
                     other.append((prefix + instance, master))
 
         walk(self.top, "")
-        return scan, other
+        return scan, other, spares
 
     def clock_gates(self):
         gates = []
@@ -534,7 +538,7 @@ def main():
         for mismatch in design.views[module_name].mismatches:
             problems.append(f"{module_name}: {mismatch}")
 
-    scan, other = design.scan_flops()
+    scan, other, spares = design.scan_flops()
     unchained = [name for name in scan if name not in used]
     for name in unchained[:20]:
         problems.append(f"{args.top}: scan flop {name} is in no chain")
@@ -612,6 +616,7 @@ def main():
         "scan_flops": len(scan),
         "unchained": len(unchained),
         "other_sequential": len(other),
+        "spare_flops": len(spares),
         "clock_gates": len(gates),
         "gated_flops": len(gated),
         "gated_on_chains": sum(c["gated"] for c in chains),
@@ -645,7 +650,8 @@ def main():
           f"{summary['shortest']} to {summary['longest']} a chain (limit {args.limit}), "
           f"{summary['odd_inversions']} chains with an odd inversion count, "
           f"{summary['inverters_on_links']} inverters on links, {summary['clock_gates']} clock gates "
-          f"with {summary['gated_on_chains']} of their {summary['gated_flops']} flops on chains")
+          f"with {summary['gated_on_chains']} of their {summary['gated_flops']} flops on chains, "
+          f"{summary['spare_flops']} spare flops left off")
     for problem in problems:
         print(f"  {problem}")
     return 1 if problems else 0

@@ -59,6 +59,19 @@ set place_fences [list \
   norm_rdata {{{^norm_cfg_rdata_q\[(\d+)\]} 0 31}} u_norm west cfg_rdata* 5 \
 ]
 
+# The operand store's BIST bus registers, one copy for each group of eight banks,
+# in the logic channel that most of the group's SRAM pins face, level with the
+# group's middle. Left to the placer, the copies drifted up to 60 um from their
+# banks, and the write data missed bist setup by up to 24 ps at SS
+# (runs/route_09_spare_cells.rst).
+set bist_copy {^u_opstore\.bist_(?:we|cmp|clear|inv|checker)_q\[(\d+)\]}
+set bist_addr {^u_opstore\.bist_addr_q\[(\d+)\]}
+lappend place_fences \
+  bist_group0 [list [list $bist_copy 0 0] [list $bist_addr 0 7]]    {u_opstore.g_half\[0\].g_plane\[0\].g_bank\[2\].u_mem.u_sram} west {0.3 0.7} 5 \
+  bist_group1 [list [list $bist_copy 1 1] [list $bist_addr 8 15]]   {u_opstore.g_half\[0\].g_plane\[1\].g_bank\[7\].u_mem.u_sram} west {0.6 1.0} 5 \
+  bist_group2 [list [list $bist_copy 2 2] [list $bist_addr 16 23]]  {u_opstore.g_half\[1\].g_plane\[0\].g_bank\[5\].u_mem.u_sram} east {0.3 0.7} 5 \
+  bist_group3 [list [list $bist_copy 3 3] [list $bist_addr 24 31]]  {u_opstore.g_half\[1\].g_plane\[1\].g_bank\[2\].u_mem.u_sram} west {0.3 0.7} 5
+
 # CLOCK TREE
 set sram_clock_buffer 1            ;# each SRAM on a buffer of its own from a leaf's parent net
 set setup_margin 10
