@@ -218,8 +218,8 @@ the beats leave, from edge 17 to edge 32 after it. When group ``g + 2``
 reserves, group ``g`` still holds 2 entries and group ``g + 1`` holds 16.
 A returned entry reaches the credit counter three edges after its beat
 leaves, and one more edge passes before the reservation, so 36 entries keep
-the broadcast running without a gap. We use 40 entries, which leaves 4
-spare. The FIFO is built of flip-flops
+the broadcast running without a gap. The design uses 40 entries, which
+leaves 4 spare. The FIFO is built of flip-flops
 (5,120 bits) because all 42 SRAMs are assigned.
 
 Channel schedule and me\_ duty
@@ -312,14 +312,46 @@ data, which have ``-min 20``. Every copy's data reaches those pins at least
 across the channel, and with ``-min 0`` the tile's hold buffers on these 512
 pins took the setup side's 60 ps: at 650, 660 and 670 ps its repair ended
 between -1.3 and +1.5 ps (route-tile-9 to 11), and at 650 with ``-min 20``
-at +21.5 ps (route-tile-12). Outputs have ``-min 0``. Flat timing in
-route-top-9 finds two of norm's scan inputs 2.8 ps before its mean clock at
-FF, against their lower end of 0. The flat hold paths through them meet.
-The top's repair can hold the lower ends of named ports as well
-(``partition_lower_ends``); held on the scan inputs, route-top-12 meets every
-budget in flat timing but has no whole sign-off run, so the release keeps
-route-top-9 (run record "Lower ends
-of the partition input budgets at the top").
+at +21.5 ps (route-tile-12). Outputs have ``-min 0``. In route-top-9 two of
+norm's scan inputs arrived 2.8 ps before its mean clock at FF, because the
+top's repair held only the upper ends. The top's hold repair now also holds
+the scan inputs of every partition to their lower end plus 15 ps
+(``partition_lower_end_margin``). Data inputs are left to the partitions'
+views, since holding them cost the tiles' broadcast paths their setup margin
+(run record "Lower ends of the partition input budgets at the top"). The
+repair counts each partition's mean clock from its final figures, less the
+arrival at its clock port's loads (the SDC's driving cell, 14.6 ps in the tile
+and 3.2 ps in norm at SS).
+
+The least margin of each group over every copy and mode in flat timing of
+route-top-18, upper end at SS and lower end at FF (``make budget-table``;
+norm's scan ports in shift have a 5000 ps budget):
+
+===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
+port group                           budget ps  SS margin  least at                                     lower ps  FF margin  least at                                     untimed
+===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
+tile ``bc_in_data``                  650        78.9       u_tile2 bc_in_data[26] (func, bist, shift)   20        18.0       u_tile3 bc_in_data[168] (func, bist, shift)  0
+tile ``ld_in_data``                  600        87.6       u_tile0 ld_in_data[253] (func, bist, shift)  20        17.6       u_tile3 ld_in_data[195] (func, bist, shift)  0
+tile ``bc_in_``, ``ld_in_`` control  560        157.8      u_tile2 ld_in_tile[0] (func, bist, shift)    0         35.3       u_tile0 ld_in_addr[2] (func, bist, shift)    0
+tile ``bist_`` inputs, ``rst``       560        206.1      u_tile3 bist_sel (func, bist, shift)         0         32.8       u_tile1 bist_ce[1] (func, bist, shift)       0
+tile ``bc_out_``, ``ld_out_``        280        73.5       u_tile2 ld_out_addr[2] (func, bist, shift)                                                                     1066
+tile ``res_``                        420        155.6      u_tile2 res_data[29] (func, bist, shift)                                                                       3
+tile ``bist_fail``                   380        154.9      u_tile1 bist_fail[1] (func, bist, shift)                                                                       0
+tile ``scan_in``, func               519.1      153.1      u_tile3 scan_in[11] (func, bist)             0         46.4       u_tile0 scan_in[22] (func, bist)             0
+tile ``scan_out``, func              612.7      40.0       u_tile3 scan_out[25] (func, bist)                                                                              0
+tile ``scan_in``, shift              5500       719.1      u_tile3 scan_in[11] (shift)                  0         46.4       u_tile0 scan_in[22] (shift)                  0
+tile ``scan_out``, shift             5500       512.4      u_tile3 scan_out[25] (shift)                                                                                   0
+norm inputs                          560        63.2       u_norm bist_we (func, bist, shift)           0         7.8        u_norm raw_data[55] (func, bist, shift)      1
+norm outputs                         440        61.5       u_norm bist_fail[0] (func, bist, shift)                                                                        0
+norm ``scan_in``, func               340.4      51.5       u_norm scan_in[17] (func, bist)              0         28.5       u_norm scan_in[37] (func, bist)              0
+norm ``scan_out``, func              340.4      67.9       u_norm scan_out[30] (func, bist)                                                                               0
+norm ``scan_in``, shift              5000       296.2      u_norm scan_in[17] (shift)                   0         28.5       u_norm scan_in[37] (shift)                   0
+norm ``scan_out``, shift             5000       312.6      u_norm scan_out[30] (shift)                                                                                    0
+===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
+
+Every port of every copy holds both ends of its budget. Untimed pins are the
+forwarding outputs of ``u_tile1`` and ``u_tile3``, whose ``fwd_en`` is tied
+low, three ``res_valid`` pins and one bit of norm's ``cfg_epsilon``.
 
 Clocks
 ------
@@ -472,12 +504,12 @@ Scan
 
 Muxed scan flip-flops (ASAP7 SDFH) replace the flip-flops after the
 floorplan and are stitched by location after global placement. Chains hold at
-most 350 flip-flops (we plan 330), never cross a partition edge, and never mix
-``clk`` and ``pclk`` flip-flops. SDFH has only an inverted output, so chains
-invert. ``scan_en`` and ``test_mode`` are never registered: they drive buffer
-trees straight to the scan enables, the clock gates' test enables and the
-reset bypass muxes. ``scan_in`` and ``scan_out`` connect straight to the chain
-ends.
+most 350 flip-flops (330 are planned), never cross a partition edge, and never
+mix ``clk`` and ``pclk`` flip-flops. SDFH has only an inverted output, so
+chains invert. ``scan_en`` and ``test_mode`` are never registered: they drive
+buffer trees straight to the scan enables, the clock gates' test enables and
+the reset bypass muxes. ``scan_in`` and ``scan_out`` connect straight to the
+chain ends.
 
 The synchronizers' own flip-flops are left out of the chains, because their
 clear is asynchronous; they are bypassed in ``test_mode``.
@@ -546,6 +578,72 @@ partition. SRAM power is taken at 2.0 mW per ``fakeram_256x64`` and 3.0 mW per
 ``fakeram7_64x256``. The SRAM Liberty is typical-only, so every figure that
 rests on it is an estimate.
 
+Spare cells
+-----------
+
+Every level carries groups of unused cells, so that a change to the logic
+after release can be made on the metal and via layers alone. A group has 19
+cells in two rows, 5.5 um wide, drawn from what the control logic uses:
+
+======================  =====  ============================================
+cell                    count  use
+======================  =====  ============================================
+``SDFHx1``              2      register, the scan form that every flop has
+``DFFHQNx1``            1      register, plain form
+``DFFASRHQNx1``         1      register with asynchronous set and clear,
+                               the reset synchronizers' form
+``NAND2x1``             2
+``NOR2x1``              2
+``INVx1``               2
+``AOI21x1``             1
+``OAI21x1``             1
+``XOR2x1``              1
+``AO22x1``              1      two-input multiplexer with an ``INVx1`` on
+                               the select (the library has no mux cell)
+``AND2x2``              1      also a synchronous reset in front of a flop
+``OR2x2``               1
+``BUFx2``               1
+``TIELOx1``             1      holds the group's inputs low
+``TIEHIx1``             1      holds the set and clear pins inactive
+======================  =====  ============================================
+
+All cells are of the flops' threshold (LVT). The registers reset
+synchronously, so a flop with a reset is a spare flop behind the ``AND2x2``.
+
+The groups come to about 1% of each level's cells: 29 in the tile, 41 in norm
+and 54 at the top. ``flow/spares.tcl`` places them after the scan swap and
+before global placement, by query: it spreads the groups evenly over the free
+row area (outside macros, their 2 um halo, fences and hard blockages), and at
+the top adds ten beside the APB registers (4), the sequencer (3) and the east
+end of the DMA logic (3). Each cell is fixed and dont_touch, its inputs are
+tied to the group's own tie cells, and its outputs are left open. The scan
+stitch, the repairs and fill leave them alone. They are counted apart from the
+logic cells in the layout figures and in ``make targets`` (``cells/spares``,
+0.8% to 1.2% of the logic cells), so that the cell counts stay comparable with
+the estimates. The scan reach list and the scan shift test list them apart,
+and the layout check fails on a spare that is connected or not fixed
+(``spares/unused``).
+
+In the partitions a group takes two rows (5.5 um wide), which fits the
+channels beside the SRAMs. At the top a group takes one row (10.0 um wide) and
+so stays out of the 12 um channels between partitions and SRAMs, which the
+boundary registers and repeaters need: two-row groups there cost 85 to 170 ps
+of setup at placement (run record "Spare cells and the open budget row").
+A change in such a channel takes a group up to 150 um away.
+
+The distance from the free rows to the nearest group, sampled every 2 um
+along every fifth row, is at most:
+
+=============  ======  ===========  ============  ==============================
+level          groups  spare cells  any row, um   rows that hold a group, um
+=============  ======  ===========  ============  ==============================
+``tmu_tile``   29      551          15.9          15.9
+``tmu_norm``   41      779          16.3          16.3
+top            54      1,026        149.8         51.5
+=============  ======  ===========  ============  ==============================
+
+The figures are those of route-tile-14, route-norm-11 and route-top-18.
+
 RTL freeze
 ----------
 
@@ -553,4 +651,7 @@ The RTL is frozen with the copied BIST bus registers of the operand store, the
 last change that the routed runs called for. The die outline and the
 partition outlines are frozen with it. From here on a change to the logic is
 made as an ECO on the routed databases, and a change to the RTL reopens the
-floorplan.
+floorplan. One change followed in release 1.1 without a change of function:
+the sequencer's edge-2 control registers were split into a reset array and a
+plain array (``tmu_seq``), because the simulator warned that two processes
+wrote one array. Equivalence of the final netlists with the RTL covers it.

@@ -62,12 +62,23 @@ route-top-5,2026-12-23,palisade_tmu,GDS,-37.5,-540.4,9.2,,0,13725,108376,V1 rule
 route-top-6,2026-12-23,palisade_tmu,GDS,4.4,0,9.8,,0,13658,107025,fences hold their registers (e7d7995); finer partition clock pads; taps moved out of fences; sign-off run stopped at placement
 route-top-7,2026-12-23,palisade_tmu,GDS,7.4,0,9.8,,0,13660,107059,fences take in their taps (ee62acd)
 route-tile-9,2026-12-23,tmu_tile,GDS,0.1,0,2.1,,0,7896,55608,budgets from route-top-7 (broadcast data 670 ps); SRAM clock buffers; chains cut from a ring; sign-off setup -1.4 ps on bc_in_data
-route-norm-9,2026-12-23,tmu_norm,GDS,27.3,0,10.2,,0,11487,78751,outputs at 440 ps; current
+route-norm-9,2026-12-23,tmu_norm,GDS,27.3,0,10.2,,0,11487,78751,outputs at 440 ps; release 1.0
 route-top-8,2026-12-23,palisade_tmu,GDS,0.7,0,9.9,,0,13742,106201,views of route-tile-9; bist -39.0 ps (operand store BIST data); flat: top side past the new budgets (row load 628 ps, a fail flag 469, scan out 636); not kept
 route-tile-10,2026-12-23,tmu_tile,GDS,-1.3,-1.7,4.1,,0,,,broadcast data at 660 ps; area not read
 route-tile-11,2026-12-23,tmu_tile,GDS,1.5,0,4.9,,0,,,broadcast data at 650 ps; -1.2 ps at SS in the setup report (hold buffers on the data pins); area not read
-route-tile-12,2026-12-23,tmu_tile,GDS,21.5,0,10.1,,0,7881,55626,broadcast and row load data with -min 20; current
-route-top-9,2026-12-23,palisade_tmu,GDS,10.1,0,9.6,,0,13385,102986,repair holds the partition pins to their budgets (ff12f1f); flat +18.3 func and +10.2 bist setup and +9.6 hold; every port of every copy within its budget; current
+route-tile-12,2026-12-23,tmu_tile,GDS,21.5,0,10.1,,0,7881,55626,broadcast and row load data with -min 20; release 1.0
+route-top-9,2026-12-23,palisade_tmu,GDS,10.1,0,9.6,,0,13385,102986,repair holds the partition pins to their budgets (ff12f1f); flat +18.3 func and +10.2 bist setup and +9.6 hold; every port of every copy within its budget; release 1.0
 route-top-10,2026-12-24,palisade_tmu,GDS,3.6,0,9.7,,,13479,,lower ends held 15 ps above on every partition input (runs/route_08_lower_ends.rst attempt 1); four tile bc_in_data pins over their upper end in flat timing; not kept
 route-top-11,2026-12-24,palisade_tmu,GDS,5.2,0,9.7,,,13376,102969,lower ends held with 15 ps on scan inputs only (partition_lower_ends = 1; attempt 2); flat: all 72 rows pass; sign-off timing checks pass (+13.5 ps setup); no whole sign-off run; not the release layout
 route-top-12,2026-12-24,palisade_tmu,GDS,12.5,0,8.8,,,13468,103545,lower ends held on the scan inputs only (partition_lower_ends = 1 with partition_lower_end_only = 1; attempt 3); flat: all 72 rows pass, setup +18.5 func and bist, hold +8.8; sign-off slack, electrical and clocks pass (+16.4 setup, +8.8 hold); no whole sign-off run; not the release layout
+route-tile-13,2026-12-24,tmu_tile,GDS,25.6,0,9.7,,,7953,55102,spare cells in one-row groups (551 apart from the cells); farthest row 50.3 um from a group; not kept
+route-norm-10,2026-12-24,tmu_norm,GDS,20.9,0,9.6,,,11566,78514,spare cells in one-row groups (779); not kept
+route-top-13,2026-12-24,palisade_tmu,GDS,9.1,0,9.8,,,,100866,first one-row spare stage (1026) on route-tile-13 and route-norm-10; lower ends on scan inputs; flat: all 72 rows pass; not kept
+route-tile-14,2026-12-24,tmu_tile,GDS,25.2,0,10.2,,0,7933,55144,spare cells in two-row groups (551); whole sign-off run passed (commit 5a237f9); current
+route-norm-11,2026-12-24,tmu_norm,GDS,26.4,0,10.3,,0,11537,77676,two-row spare groups (779) and SRAM clock buffers; whole sign-off run passed (commit 5a237f9); current
+route-top-14,2026-12-24,palisade_tmu,GDS,1.3,0,9.5,,,,106732,two-row spare groups; collar select named in the electrical repair; bist -138.1 ps; not kept
+route-top-15,2026-12-24,palisade_tmu,GDS,-1.5,-1.5,10.0,,,,106230,two-row spare groups; bist -128.3 ps; not kept
+route-top-16,2026-12-24,palisade_tmu,GDS,-21.0,,9.1,,,,104934,one-row spare groups with the DMA groups at 485 53; bist -38.9 ps; not kept
+route-top-16b,2026-12-24,palisade_tmu,GDS,-25.5,,9.9,,,,105517,as route-top-16 with the collar select named; bist -61.3 ps; not kept
+route-top-17,2026-12-24,palisade_tmu,GDS,9.5,0,9.3,,0,,105166,one-row spare groups with the DMA groups at 515 40 (commit 5a237f9); bist -18.6 ps (BIST bus copies drifted north); a third ECO round with 10 ps of margin gave -23.6; not kept
+route-top-18,2026-12-24,palisade_tmu,GDS,11.3,0,9.4,,0,13642,104397,BIST bus register copies fenced by their banks (663416c); flat: all 72 rows pass (bist +1.3 ps); current
