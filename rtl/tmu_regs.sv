@@ -107,6 +107,7 @@ module tmu_regs
 
   logic        irq_done_en;
   logic        irq_bist_en;
+  logic        irq_err_en;
   logic        status_done;
   logic        status_bist_done;
   logic        status_nan;
@@ -234,6 +235,7 @@ module tmu_regs
       cfg_pass <= 1'b0;
       irq_done_en <= 1'b0;
       irq_bist_en <= 1'b0;
+      irq_err_en <= 1'b0;
       cfg_length <= LENGTH_RESET;
       cfg_epsilon <= EPSILON_RESET;
     end else begin
@@ -242,6 +244,7 @@ module tmu_regs
         cfg_pass <= decode_wdata[1];
         irq_done_en <= decode_wdata[8];
         irq_bist_en <= decode_wdata[9];
+        irq_err_en <= decode_wdata[10];
       end
       if (write_length) begin
         cfg_length <= decode_wdata[15:0];
@@ -324,7 +327,7 @@ module tmu_regs
       read_value = ID_VALUE;
     end
     if (sel_ctrl) begin
-      read_value = {22'd0, irq_bist_en, irq_done_en, 6'd0, cfg_pass, cfg_variant};
+      read_value = {21'd0, irq_err_en, irq_bist_en, irq_done_en, 6'd0, cfg_pass, cfg_variant};
     end
     if (sel_length) begin
       read_value = {16'd0, cfg_length};
@@ -386,7 +389,8 @@ module tmu_regs
     if (rst) begin
       irq_level <= 1'b0;
     end else begin
-      irq_level <= (status_done & irq_done_en) | (status_bist_done & irq_bist_en);
+      irq_level <= (status_done & irq_done_en) | (status_bist_done & irq_bist_en)
+                 | ((status_nan | status_frame) & irq_err_en);
     end
   end
 
