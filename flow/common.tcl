@@ -70,8 +70,18 @@ proc scan_twin {master_name} {
 }
 
 # Spare cells (flow/spares.tcl) take no part in scan, repair or the cell counts.
+# One whose output a metal-only change has connected is a logic cell again.
 proc is_spare {inst} {
-  return [string match spare_* [$inst getName]]
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![regexp {^spare_\d+_(lo|hi)$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc is_register {master} {

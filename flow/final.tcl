@@ -10,6 +10,14 @@ file mkdir $out
 write_db $out/$level.odb
 write_def $out/$level.def
 
+# CHAIN REPORT
+# A change stage that joins a register to a chain writes the chains anew.
+set chains $results/scan_stitch/chains.rpt
+if {[file exists [file dirname $::env(STAGE_INPUT)]/chains.rpt]} {
+  set chains [file dirname $::env(STAGE_INPUT)]/chains.rpt
+}
+file copy -force $chains $out/chains.rpt
+
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

@@ -1,15 +1,17 @@
 # METAL-ONLY CHECK
-# A changed top layout against its base. BASE_BUILD names a build folder of the
-# base (the release) and gives every base file; BASE_DEF, BASE_GDS and
-# BASE_PARTITION_GDS may also be set one by one. The targets read the files as
-# they are and never start a layout stage.
+# A changed top layout against its base. By default the base is the one that the
+# change stage rebuilt and checked (flow/change.mk), and the partitions are held
+# to the release's recorded hashes. BASE_BUILD names a build folder of another
+# base and gives every base file; BASE_DEF, BASE_GDS and BASE_PARTITION_GDS may
+# also be set one by one. The targets read the files as they are and never start
+# a layout stage, so make change-base-gds first.
 METAL_ONLY_BUILD := build/metal-only
 METAL_ONLY_TOP := palisade_tmu
 METAL_ONLY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 metal_only_file = $(if $(1),$(1)/$(2)/final/$(2).$(3))
-BASE_DEF ?= $(call metal_only_file,$(BASE_BUILD),$(METAL_ONLY_TOP),def)
-BASE_GDS ?= $(call metal_only_file,$(BASE_BUILD),$(METAL_ONLY_TOP),gds)
+BASE_DEF ?= $(if $(BASE_BUILD),$(call metal_only_file,$(BASE_BUILD),$(METAL_ONLY_TOP),def),$(CHANGE_BASE_DEF))
+BASE_GDS ?= $(if $(BASE_BUILD),$(call metal_only_file,$(BASE_BUILD),$(METAL_ONLY_TOP),gds),$(CHANGE_BASE_GDS))
 BASE_PARTITION_GDS ?= $(foreach p,$(PARTITIONS),$(call metal_only_file,$(BASE_BUILD),$(p),gds))
 NEW_DEF ?= $(call metal_only_file,$(ROUTE_BUILD),$(METAL_ONLY_TOP),def)
 NEW_GDS ?= $(call metal_only_file,$(ROUTE_BUILD),$(METAL_ONLY_TOP),gds)
@@ -25,7 +27,7 @@ metal-only-def:
 	@echo "$(METAL_ONLY_TOP): metal-only DEF compare"
 	@/usr/bin/time -f "wall %e s, peak %M kB" -o $(METAL_ONLY_BUILD)/def_time.txt \
 	  python3 scripts/compare_metal_only.py $(BASE_DEF) $(NEW_DEF) > $(METAL_ONLY_BUILD)/def.log; \
-	status=$$?; grep -E '^(FAIL|ERROR|result|instances|nets whose)' $(METAL_ONLY_BUILD)/def.log | head -40; exit $$status
+	status=$$?; grep -E '^(FAIL|ERROR|result|instances|nets whose|nets rerouted)' $(METAL_ONLY_BUILD)/def.log | head -40; exit $$status
 
 # LAYERS
 metal-only-gds:
@@ -39,7 +41,12 @@ metal-only-gds:
 
 # The partitions are not touched by a change of the top, so their GDS must keep every byte.
 metal-only-partitions:
-	$(call metal_only_need,BASE_PARTITION_GDS)
+	@if [ -z "$(strip $(BASE_PARTITION_GDS))" ]; then \
+	  for gds in $(NEW_PARTITION_GDS); do \
+	    grep " $$(basename $$gds)$$" $(CHANGE_BASE_SHA256) | sed "s|  .*|  $$gds|" | sha256sum -c - || exit 1; \
+	  done; \
+	  echo "the partitions' GDS are release $(CHANGE_BASE_RELEASE)'s ($(CHANGE_BASE_SHA256))"; exit 0; \
+	fi
 	@test $(words $(BASE_PARTITION_GDS)) -eq $(words $(NEW_PARTITION_GDS)) || \
 	  { echo "$@: BASE_PARTITION_GDS and NEW_PARTITION_GDS differ in length"; exit 1; }
 	@for pair in $(join $(addsuffix :,$(BASE_PARTITION_GDS)),$(NEW_PARTITION_GDS)); do \

@@ -5,6 +5,14 @@
 ROUTE_BUILD ?= build
 ROUTE_STAGES := cts global_route detail_route fill eco eco2 final
 ROUTE_FINAL_FROM ?= eco2
+
+# ENGINEERING CHANGES
+# The top's final database comes from the metal-only change stage on its routed
+# base (flow/change.tcl, flow/changes/).
+ROUTE_STAGES_palisade_tmu := change
+ROUTE_BEFORE_change := eco2
+ROUTE_BEFORE_final_palisade_tmu := change
+ROUTE_SOURCES_change := $(wildcard flow/changes/*)
 ROUTE_GDS_MERGE ?= klayout
 
 route_placed = $(or $(ROUTE_PLACED_$(1)),$(ROUTE_BUILD)/$(1)/detail_place/$(1).odb)
@@ -18,7 +26,8 @@ ROUTE_BEFORE_eco := fill
 ROUTE_BEFORE_eco2 := eco
 ROUTE_SOURCES_eco2 := flow/eco.tcl
 ROUTE_BEFORE_final = $(ROUTE_FINAL_FROM)
-route_input = $(if $(filter cts,$(2)),$(call route_placed,$(1)),$(call route_product,$(1),$(ROUTE_BEFORE_$(2))))
+route_before = $(or $(ROUTE_BEFORE_$(2)_$(1)),$(ROUTE_BEFORE_$(2)))
+route_input = $(if $(filter cts,$(2)),$(call route_placed,$(1)),$(call route_product,$(1),$(call route_before,$(1),$(2))))
 
 route_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow \
   RESULTS_DIR=$(CURDIR)/$(ROUTE_BUILD)/$(1) BUILD_ROOT=$(CURDIR)/$(ROUTE_BUILD) NUM_CORES=$(PNR_THREADS) \
@@ -37,7 +46,7 @@ define route_stage
 $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha: $(call route_input,$(1),$(2)) $(call pnr_sdc,$(1)) \
     flow/common.tcl flow/route_common.tcl flow/config/$(1).tcl flow/$(2).tcl $(ROUTE_SOURCES_$(2)) \
     $(call route_block_inputs,$(1),$(2)) $(PNR_TECH_LEF) FORCE
-	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)) $(if $(filter final,$(2)),$(ROUTE_FINAL_FROM)))
+	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)) $(if $(filter final,$(2)),$(call route_before,$(1),$(2))))
 
 $(call route_product,$(1),$(2)): $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha
 	@echo "$(1): $(2)"
@@ -62,7 +71,7 @@ route_lefs = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach b,$(PNR_BLOCKS_$(1)),$(abspath $(ROUTE_BUILD)/$(b)/views/$(b).lef))
 
 define route_level
-$(foreach s,$(ROUTE_STAGES),$(eval $(call route_stage,$(1),$(s))))
+$(foreach s,$(ROUTE_STAGES) $(ROUTE_STAGES_$(1)),$(eval $(call route_stage,$(1),$(s))))
 
 $(ROUTE_BUILD)/$(1)/final/$(1).gds: $(ROUTE_BUILD)/$(1)/final/$(1).odb scripts/merge_gds.py \
     $(foreach b,$(PNR_BLOCKS_$(1)),$(ROUTE_BUILD)/$(b)/final/$(b).gds)

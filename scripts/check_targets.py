@@ -278,9 +278,11 @@ def read_chains(path):
 
 
 def count_netlist_scan_flops(path):
+    # A spare flop counts once a change has connected its output
     text = Path(path).read_text()
-    names = re.findall(r"^\s*SDF\w*\s+(\S+)\s*\(", text, re.MULTILINE)
-    return sum(1 for name in names if not re.fullmatch(r"\\?spare_\d+_\d+", name))
+    flops = re.findall(r"^\s*SDF\w*\s+(\S+)\s*\((.*?)\);", text, re.MULTILINE | re.S)
+    return sum(1 for name, pins in flops
+               if not re.fullmatch(r"\\?spare_\d+_\d+", name) or re.search(r"\.QN?\(\s*[^\s)]", pins))
 
 
 def check_scan(level, layout, chains_path, netlist_path, plan):

@@ -307,6 +307,11 @@ def compare(base, new, spare, limit):
                       if base["wiring"][net] != new["wiring"][net])
     print(f"nets whose wiring differs: {len(rerouted)}" + (f" ({' '.join(rerouted[:limit])}"
           + (" ..." if len(rerouted) > limit else "") + ")" if rerouted else ""))
+
+    # The router may move a neighbour's wires to make room; its pins stay.
+    neighbours = [net for net in rerouted if net not in changed_nets]
+    print(f"nets rerouted with their pins unchanged: {len(neighbours)}" +
+          (f" ({' '.join(neighbours[:limit])}" + (" ..." if len(neighbours) > limit else "") + ")" if neighbours else ""))
     return problems
 
 

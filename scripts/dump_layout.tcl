@@ -61,7 +61,15 @@ foreach inst [$block getInsts] {
   }
   set vt other
   regexp {_(SL|L|R)$} $name -> vt
-  if {[string match spare_* [$inst getName]]} {
+  # A spare whose output a change has connected counts as logic
+  set spare [string match spare_* [$inst getName]]
+  foreach iterm [expr {$spare ? [$inst getITerms] : {}}] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![regexp {^spare_\d+_(lo|hi)$} [$net getName]]} {
+      set spare 0
+    }
+  }
+  if {$spare} {
     tally_add "spare $vt" $area
     continue
   }

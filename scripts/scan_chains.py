@@ -22,8 +22,10 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|ICG)")
-# Spare cells for metal-only changes, unused and off every chain (flow/spares.tcl)
+# Spare cells for metal-only changes (flow/spares.tcl). One whose output a change
+# has connected is a register like any other.
 SPARE = re.compile(r"^\\?spare_\d+_\d+$")
+SPARE_OUTPUTS = ("Q", "QN")
 
 
 class NetlistError(Exception):
@@ -393,7 +395,8 @@ class Design:
             for master, instance, pins in self.modules[module_name].instances:
                 if master in self.modules:
                     walk(master, prefix + instance + ".")
-                elif SPARE.match(instance) and (SCAN_FLOP.match(master) or PLAIN_SEQUENTIAL.match(master)):
+                elif SPARE.match(instance) and (SCAN_FLOP.match(master) or PLAIN_SEQUENTIAL.match(master)) \
+                        and not any(pins.get(pin) for pin in SPARE_OUTPUTS):
                     spares.append(prefix + instance)
                 elif SCAN_FLOP.match(master):
                     scan.append(prefix + instance)

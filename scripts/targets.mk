@@ -5,7 +5,7 @@
 TARGETS_BUILD ?= build/targets
 TARGETS_FINAL ?= build/LEVEL/final
 TARGETS_OUTLINE ?= build/LEVEL/floorplan/outline.rpt
-TARGETS_CHAINS ?= build/LEVEL/scan_stitch/chains.rpt
+TARGETS_CHAINS ?= build/LEVEL/final/chains.rpt
 TARGETS_SIGNOFF ?= build/signoff/LEVEL
 TARGETS_SETTINGS ?=
 TARGETS_OPTIONS ?=

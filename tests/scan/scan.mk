@@ -1,5 +1,5 @@
 # SCAN SHIFT
-# Netlists come from build/LEVEL/final and chain reports from build/LEVEL/scan_stitch.
+# Netlists and chain reports come from build/LEVEL/final.
 # SCAN_NETLIST_DIR names one folder that holds LEVEL.v for every level instead, with
 # chains_LEVEL.rpt beside them where it has them (the development snapshot does).
 include tools/sim.mk
@@ -19,7 +19,7 @@ SCAN_HELD_LOW_palisade_tmu := u_tile1.fwd_en u_tile3.fwd_en
 
 scan_dir = $(or $(SCAN_NETLIST_DIR),build/$(1)/final)
 scan_netlist = $(call scan_dir,$(1))/$(1).v
-scan_report = $(or $(wildcard $(call scan_dir,$(1))/chains_$(1).rpt),build/$(1)/scan_stitch/chains.rpt)
+scan_report = $(or $(wildcard $(call scan_dir,$(1))/chains_$(1).rpt),build/$(1)/final/chains.rpt)
 scan_netlists = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(call scan_netlist,$(level)))
 scan_reports = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(level)=$(call scan_report,$(level)))
 

@@ -14,7 +14,7 @@ REACH_PARTS_palisade_tmu := tmu_tile tmu_norm
 
 reach_netlists = $(foreach level,$(1) $(REACH_PARTS_$(1)),build/$(level)/final/$(level).v)
 reach_options = $(addprefix --liberty ,$(REACH_LIBS)) --reasons $(REACH_REASONS) \
-  --report build/$(1)/scan_stitch/chains.rpt
+  --report build/$(1)/final/chains.rpt
 
 define reach_level
 scan-reach-$(1):
