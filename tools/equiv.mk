@@ -11,6 +11,22 @@ EQUIV_BOXES_palisade_tmu := tmu_tile tmu_norm
 EQUIV_CHECKS := synth placed final
 EQUIV_LEVEL_CHECKS := synth placed
 
+# The top's layout is release 1.1's until the change stage (flow/change.mk), so its
+# placed netlist is proved against 1.1's RTL. The final netlist is proved against
+# it too with the change's register held at reset (held), which shows that every
+# output is 1.1's while IRQ_ERR_EN is 0.
+EQUIV_CHECKS_palisade_tmu := held
+EQUIV_REF_palisade_tmu_placed := ref_base
+EQUIV_REF_palisade_tmu_held := ref_base
+EQUIV_STAGES_palisade_tmu_placed = $(CHANGE_BASE_BUILD)/stages
+EQUIV_STAGES_palisade_tmu_held = $(CHANGE_BASE_BUILD)/stages
+EQUIV_NETLIST_palisade_tmu_held = $(CHANGE_HELD_NETLIST)
+
+# The change's register is a spare cell in the layout. The proof's copy gives it the
+# name that synthesis gave the RTL register, so that the hints find it
+# (scripts/name_registers.py).
+EQUIV_NAMES_palisade_tmu_final = $(ROUTE_BUILD)/palisade_tmu/change/change.rpt
+
 # The top reads the partition views that its synthesis read. Its stages then hold the
 # partitions as library cells, and the checker drops every stage whose cells it cannot
 # find, so a partition with a view is given to the checker as that view and not as a
@@ -33,28 +49,29 @@ equiv_default_synth = build/$(1)/synth/$(1).v
 equiv_default_placed = $(call equiv_dir,$(1),placed)/$(1).v
 equiv_default_final = $(or $(ROUTE_BUILD),build)/$(1)/final/$(1).v
 equiv_netlist = $(or $(EQUIV_NETLIST_$(1)_$(2)),$(call equiv_default_$(2),$(1)))
-equiv_stages = $(or $(EQUIV_STAGES_$(1)),build/$(1)/synth/stages)
+equiv_stages = $(or $(EQUIV_STAGES_$(1)_$(2)),$(EQUIV_STAGES_$(1)),build/$(1)/synth/stages)
+equiv_ref = $(call equiv_dir,$(1),$(or $(EQUIV_REF_$(1)_$(2)),ref))
 
 equiv_viewed = $(patsubst %_slow.lib,%,$(notdir $(EQUIV_VIEWS_$(1))))
 equiv_boxes = $(filter-out $(call equiv_viewed,$(1)),$(EQUIV_BOXES_$(1)))
 equiv_libs = $(call equiv_real,$(SYNTH_LIBS) $(EQUIV_VIEWS_$(1)))
 equiv_control_rule = $(if $(word 2,$(EQUIV_CLOCKS_$(1))),off,on)
-equiv_settings = $(EQUIV_CLOCKS_$(1)) $(EQUIV_THREADS) $(EQUIV_WALL) $(EQUIV_MEMORY) $(call equiv_stages,$(1))
+equiv_settings = $(EQUIV_CLOCKS_$(1)) $(EQUIV_THREADS) $(EQUIV_WALL) $(EQUIV_MEMORY) $(call equiv_stages,$(1),$(2))
 comma := ,
 space := $(subst ,, )
 equiv_quoted = $(subst $(space),$(comma),$(foreach item,$(1),'$(item)'))
 
 # REFERENCE
 # Scan outputs are tied in the RTL and driven by the chains in the layout, so they
-# are taken off both sides.
+# are taken off both sides. $(2) names the folder and $(3) the sources.
 define equiv_reference
-$(call equiv_dir,$(1),ref)/$(1).v: $(RTL) $(RTL_LIST) $(SYNTH_LIBS) $(EQUIV_VIEWS_$(1)) tools/equiv.mk
+$(call equiv_dir,$(1),$(2))/$(1).v: $(3) $(RTL_LIST) $(SYNTH_LIBS) $(EQUIV_VIEWS_$(1)) tools/equiv.mk
 	@mkdir -p $$(@D)
-	@echo "$(1): reference"
+	@echo "$(1): reference$(if $(filter-out ref,$(2)), of the release $(CHANGE_BASE_RELEASE) base)"
 	@$(REFERENCE) --top $(1) $(addprefix --lib ,$(call equiv_libs,$(1))) \
 	  $(addprefix --blackbox ,$(call equiv_boxes,$(1))) --remove-port scan_out --ignore-assertions \
-	  --findings $(call equiv_real,$(call equiv_dir,$(1),ref))/findings.txt \
-	  -o $(call equiv_real,$(call equiv_dir,$(1),ref))/$(1).v $(RTL) \
+	  --findings $(call equiv_real,$(call equiv_dir,$(1),$(2)))/findings.txt \
+	  -o $(call equiv_real,$(call equiv_dir,$(1),$(2)))/$(1).v $(3) \
 	  > $$(@D)/reference.log 2>&1 || { tail -20 $$(@D)/reference.log; exit 1; }
 endef
 
@@ -72,19 +89,21 @@ $(call equiv_dir,$(1),placed)/$(1).v: build/$(1)/$(EQUIV_PLACED_STAGE)/$(1).odb 
 endef
 
 # JOB
-# $(1) level, $(2) run folder, $(3) netlist. The checker reads its inputs from one
-# folder below the one it runs in.
+# $(1) level, $(2) run folder, $(3) netlist, $(4) check. The checker reads its inputs
+# from one folder below the one it runs in.
 define equiv_job
 	@rm -rf $(2)/in
 	@mkdir -p $(2)/in
-	@cp $(call equiv_dir,$(1),ref)/$(1).v $(2)/in/ref.v
-	@cp $(call equiv_dir,$(1),ref)/$(1).v.boxes $(2)/in/ref.v.boxes
+	@cp $(call equiv_ref,$(1),$(4))/$(1).v $(2)/in/ref.v
+	@cp $(call equiv_ref,$(1),$(4))/$(1).v.boxes $(2)/in/ref.v.boxes
 	@python3 scripts/drop_ports.py --top $(1) --port scan_out $(3) $(2)/in/net.v
+	$(if $(EQUIV_NAMES_$(1)_$(4)),@python3 scripts/name_registers.py --report $(EQUIV_NAMES_$(1)_$(4)) \
+	  --registers build/$(1)/synth/$(1).registers.tsv $(2)/in/net.v $(2)/in/named.v && mv $(2)/in/named.v $(2)/in/net.v)
 	@sed -e "s|@TOP@|$(1)|g" \
 	  -e "s|@LIBERTY@|$(call equiv_quoted,$(call equiv_libs,$(1)))|" \
 	  -e "s|@CLOCKS@|$(call equiv_quoted,$(EQUIV_CLOCKS_$(1)))|" \
 	  -e "s|@CONTROL_RULE@|$(call equiv_control_rule,$(1))|" \
-	  -e "s|@STAGES@|$(call equiv_real,$(call equiv_stages,$(1)))|" \
+	  -e "s|@STAGES@|$(call equiv_real,$(call equiv_stages,$(1),$(4)))|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@MEMORY@|$(EQUIV_MEMORY)|" \
 	  tools/equiv/job.tmpl > $(2)/job.yaml
 endef
@@ -103,16 +122,17 @@ endef
 # CHECK
 # The run is redone when the content of an input or a setting changes.
 define equiv_check
-$(call equiv_dir,$(1),$(2))/inputs.sha: $(call equiv_netlist,$(1),$(2)) $(call equiv_dir,$(1),ref)/$(1).v \
-    $(EQUIV_VIEWS_$(1)) tools/equiv/job.tmpl scripts/drop_ports.py FORCE
+$(call equiv_dir,$(1),$(2))/inputs.sha: $(call equiv_netlist,$(1),$(2)) $(call equiv_ref,$(1),$(2))/$(1).v \
+    $(EQUIV_VIEWS_$(1)) tools/equiv/job.tmpl scripts/drop_ports.py \
+    $(if $(EQUIV_NAMES_$(1)_$(2)),$(EQUIV_NAMES_$(1)_$(2)) scripts/name_registers.py build/$(1)/synth/$(1).registers.tsv) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo "$(call equiv_settings,$(1))"; } > $$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$(call equiv_settings,$(1),$(2))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call equiv_dir,$(1),$(2))/proved: $(call equiv_dir,$(1),$(2))/inputs.sha
 	@rm -f $$@
-	$(call equiv_job,$(1),$(call equiv_dir,$(1),$(2)),$(call equiv_netlist,$(1),$(2)))
-	@echo "$(1): $(2) netlist against RTL"
+	$(call equiv_job,$(1),$(call equiv_dir,$(1),$(2)),$(call equiv_netlist,$(1),$(2)),$(2))
+	@echo "$(1): $(2) netlist against $(if $(EQUIV_REF_$(1)_$(2)),the release $(CHANGE_BASE_RELEASE) RTL,RTL)"
 	$(call equiv_run,$(call equiv_dir,$(1),$(2)))
 	@status=$$$$(cat $$(@D)/status); if [ "$$$$status" != 0 ]; then \
 	  echo "$(1): $(2) netlist not proved (exit $$$$status, $$(@D)/run.log)"; exit 1; fi
@@ -137,7 +157,7 @@ equiv-$(1)-bad: $(call equiv_netlist,$(1),$(EQUIV_BAD_FROM)) $(call equiv_dir,$(
 	@echo "$(1): $(EQUIV_BAD_FROM) netlist with one gate changed"
 	@python3 scripts/change_gate.py --port '$(EQUIV_BAD_PORT_$(1))' $$< $(call equiv_dir,$(1),bad)/changed.v \
 	  | sed 's/^/  /'
-	$(call equiv_job,$(1),$(call equiv_dir,$(1),bad),$(call equiv_dir,$(1),bad)/changed.v)
+	$(call equiv_job,$(1),$(call equiv_dir,$(1),bad),$(call equiv_dir,$(1),bad)/changed.v,$(EQUIV_BAD_FROM))
 	$(call equiv_run,$(call equiv_dir,$(1),bad))
 	@status=$$$$(cat $(call equiv_dir,$(1),bad)/status); if [ "$$$$status" != 1 ]; then \
 	  echo "$(1): the changed netlist did not end as a difference (exit $$$$status)"; exit 1; fi
@@ -146,9 +166,11 @@ equiv-$(1)-bad: $(call equiv_netlist,$(1),$(EQUIV_BAD_FROM)) $(call equiv_dir,$(
 endef
 
 define equiv_level
-$(eval $(call equiv_reference,$(1)))
+$(eval $(call equiv_reference,$(1),ref,$(RTL)))
+$(if $(filter ref_base,$(foreach check,$(EQUIV_CHECKS) $(EQUIV_CHECKS_$(1)),$(EQUIV_REF_$(1)_$(check)))),\
+  $(eval $(call equiv_reference,$(1),ref_base,$(CHANGE_BASE_RTL))))
 $(eval $(call equiv_placed,$(1)))
-$(foreach check,$(EQUIV_CHECKS),$(eval $(call equiv_check,$(1),$(check))))
+$(foreach check,$(EQUIV_CHECKS) $(EQUIV_CHECKS_$(1)),$(eval $(call equiv_check,$(1),$(check))))
 $(eval $(call equiv_bad,$(1)))
 
 equiv-$(1): $(foreach check,$(EQUIV_LEVEL_CHECKS),equiv-$(1)-$(check))
@@ -159,7 +181,24 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 
 # One check at a time, because each takes all of its threads.
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
-equiv-final: $(foreach level,$(LEVELS),equiv-$(level)-final)
+equiv-final: $(foreach level,$(LEVELS),equiv-$(level)-final $(addprefix equiv-$(level)-,$(EQUIV_CHECKS_$(level))))
 .PHONY: equiv equiv-final FORCE
 .NOTPARALLEL: equiv equiv-final $(foreach level,$(LEVELS),equiv-$(level))
 FORCE:
+
+# The held check's bad case: the change's register held at 1 must end as a
+# difference from 1.1.
+define equiv_held_bad
+equiv-palisade_tmu-held-bad: $(CHANGE_HELD_BAD_NETLIST) $(call equiv_ref,palisade_tmu,held)/palisade_tmu.v \
+    tools/equiv/job.tmpl scripts/drop_ports.py
+	@mkdir -p $(call equiv_dir,palisade_tmu,held_bad)
+	@echo "palisade_tmu: final netlist with IRQ_ERR_EN held at 1 against the release $(CHANGE_BASE_RELEASE) RTL"
+	$(call equiv_job,palisade_tmu,$(call equiv_dir,palisade_tmu,held_bad),$(CHANGE_HELD_BAD_NETLIST),held)
+	$(call equiv_run,$(call equiv_dir,palisade_tmu,held_bad))
+	@status=$$$$(cat $(call equiv_dir,palisade_tmu,held_bad)/status); if [ "$$$$status" != 1 ]; then \
+	  echo "palisade_tmu: the netlist with IRQ_ERR_EN set did not end as a difference (exit $$$$status)"; exit 1; fi
+	@echo "equiv-palisade_tmu-held-bad: failed as expected"
+.PHONY: equiv-palisade_tmu-held-bad
+endef
+
+$(eval $(call equiv_held_bad))

@@ -1,6 +1,8 @@
-lassign $argv level sources boxes views
+lassign $argv level sources boxes views out
 
-set out build/$level/synth
+if {$out eq ""} {
+    set out build/$level/synth
+}
 set lib_dir build/lib
 set kit $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
