@@ -41,18 +41,19 @@ metal-only-gds:
 
 # The partitions are not touched by a change of the top, so their GDS must keep every byte.
 metal-only-partitions:
-	@if [ -z "$(strip $(BASE_PARTITION_GDS))" ]; then \
-	  for gds in $(NEW_PARTITION_GDS); do \
-	    grep " $$(basename $$gds)$$" $(CHANGE_BASE_SHA256) | sed "s|  .*|  $$gds|" | sha256sum -c - || exit 1; \
-	  done; \
-	  echo "the partitions' GDS are release $(CHANGE_BASE_RELEASE)'s ($(CHANGE_BASE_SHA256))"; exit 0; \
-	fi
+ifeq ($(strip $(BASE_PARTITION_GDS)),)
+	@for gds in $(NEW_PARTITION_GDS); do \
+	  grep " $$(basename $$gds)$$" $(CHANGE_BASE_SHA256) | sed "s|  .*|  $$gds|" | sha256sum -c - || exit 1; \
+	done
+	@echo "the partitions' GDS are release $(CHANGE_BASE_RELEASE)'s ($(CHANGE_BASE_SHA256))"
+else
 	@test $(words $(BASE_PARTITION_GDS)) -eq $(words $(NEW_PARTITION_GDS)) || \
 	  { echo "$@: BASE_PARTITION_GDS and NEW_PARTITION_GDS differ in length"; exit 1; }
 	@for pair in $(join $(addsuffix :,$(BASE_PARTITION_GDS)),$(NEW_PARTITION_GDS)); do \
 	  cmp $${pair%%:*} $${pair#*:} || exit 1; \
 	  echo "$${pair#*:}: same bytes as $${pair%%:*}"; \
 	done
+endif
 
 metal-only: metal-only-def metal-only-gds metal-only-partitions
 .PHONY: metal-only metal-only-def metal-only-gds metal-only-partitions
