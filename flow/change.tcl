@@ -228,17 +228,70 @@ foreach move $moves {
 
 # REROUTE
 # Only the nets whose pins changed lose their wires.
-set rerouted 0
+set window_x0 1e12
+set window_y0 1e12
+set window_x1 -1e12
+set window_y1 -1e12
 dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set window_x0 [expr {min($window_x0, [$box xMin])}]
+    set window_y0 [expr {min($window_y0, [$box yMin])}]
+    set window_x1 [expr {max($window_x1, [$box xMax])}]
+    set window_y1 [expr {max($window_y1, [$box yMax])}]
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
 puts "change: [dict size $mapped] spare cells used, [llength $moves] pins moved, [dict size $touched] nets touched"
+
+# HOLD
+# Left alone, the router's repair moves other nets' wires to make room. Every
+# other routed net within reach of the change is made special for the route,
+# with its shapes as special wires that the router must keep clear of, and gets
+# its own wire back afterwards.
+set margin [expr {5 * $dbu}]
+set held {}
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set box [$wire getBBox]
+  if {[$box xMax] < $window_x0 - $margin || [$box xMin] > $window_x1 + $margin ||
+      [$box yMax] < $window_y0 - $margin || [$box yMin] > $window_y1 + $margin} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $swire]
+}
+puts "change: [llength $held] other nets held"
+
 global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+foreach item $held {
+  lassign $item net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
 check_placement -verbose
 
 # SCAN CHAIN REPORT
