@@ -6,8 +6,9 @@ Release 1.2 adds CTRL bit 10 (IRQ_ERR_EN) and its term
 Registers and Interrupt). The base layers of release 1.1 are held as taped
 out, so the change is made on the routed top by metal and via layers alone,
 with the top's spare cells (plan, Spare cells and Engineering changes). This
-record is of layout route-top-19, built at commit 8294180 in a development
-build.
+record is of layouts route-top-19 (commit 8294180) and route-top-20 (commit
+12a2d8e), built in a development build. Route-top-20 is the release 1.2
+candidate.
 
 Base
 ----
@@ -74,33 +75,34 @@ the groups by the APB registers had cells to spare.
 Routing
 -------
 
-The stage moved 51 pins and took the wires off the 36 nets whose pins
-changed, then ran the incremental global and detailed routers. Detailed
-routing ended clean in four passes (15, 3, 2, 0 violations), and the stage
-took 23 s at four threads. No instance moved, resized or changed master, and
-no tie or fill cell changed.
+The stage moves 51 pins and takes the wires off the 36 nets whose pins
+changed, then runs the incremental global and detailed routers. No instance
+moves, resizes or changes master, and no tie or fill cell changes.
 
-The router's repair also moved short pieces of three nets whose pins did not
-change (``net2263``, ``net67390``, ``net75115``: jogs of under 0.5 um on M3 to
-M5 beside group 45). These are metal and via changes like the rest, but they
-are more than the change's own nets. Holding every other net fixed needs the
-router to see them as special nets and the new wiring spliced back into the
-base DEF; that is not done, and the three nets are listed here and by the
-compare.
+In route-top-19 detailed routing ended clean in four passes (15, 3, 2, 0
+violations, 23 s at four threads), but the router's repair also moved short
+pieces of three nets whose pins had not changed (``net2263``, ``net67390``,
+``net75115``: jogs of under 0.5 um on M3 to M5 beside group 45). The stage
+now holds every other routed net whose wiring comes within 5 um of the box
+around the cells on the change's nets: for the route it is a special net, with its shapes copied as
+special wires that the router must keep clear of, and its own wire is detached
+and attached again afterwards. In route-top-20 that held 3,745 nets, detailed
+routing ended clean in five passes (17, 4, 1, 0, 0 violations), the stage took
+52 s, and no net but the change's own was rerouted.
 
 Timing
 ------
 
-The new paths at SS (setup) and FF (hold), func mode, with the final
-parasitics:
+The new paths of route-top-20 at SS (setup) and FF (hold), func mode, with the
+final parasitics:
 
 ==============================  ===========  ==========
 endpoint                        setup ps     hold ps
 ==============================  ===========  ==========
-irq_err_en_reg D                +402.0       +60.3
-``irq_level`` D                 +314.5       +60.6
-``ack_rdata[10]`` D             +217.0       +57.5
-``irq_bist_en`` SI (chain)      +716.4       +18.4
+irq_err_en_reg D                +402.0       +61.3
+``irq_level`` D                 +314.1       +60.0
+``ack_rdata[10]`` D             +214.4       +58.5
+``irq_bist_en`` SI (chain)      +716.8       +18.1
 ==============================  ===========  ==========
 
 The flow's final figures are those of 1.1 to the tenth of a picosecond (setup
@@ -109,21 +111,22 @@ The flow's final figures are those of 1.1 to the tenth of a picosecond (setup
 Metal-only comparison
 ---------------------
 
-``make change-base-gds metal-only`` on route-top-19:
+``make change-base-gds metal-only`` on route-top-20:
 
 ==================================  ===========================================
 item                                result
 ==================================  ===========================================
 instances that differ (DEF)         0
 nets whose connections differ       36 (15 new)
-nets whose wiring differs           24 (21 with changed pins, 3 neighbours)
+nets whose wiring differs           21, all with changed pins (24 in
+                                    route-top-19, 3 of them neighbours)
 base layers that differ (GDS)       none
 metal and via layers that differ    M2, V1, V2, M3, V3, M4, V4, M5
 partition GDS                       1.1's hashes, both
 ==================================  ===========================================
 
 M1 and everything from V5 up are unchanged, so the change needs eight masks.
-The DEF compare took 22 s and the GDS compare 421 s (peak 3085 MB).
+The DEF compare took 24 s and the GDS compare 350 s (peak 2779 MB).
 
 Equivalence
 -----------
@@ -136,6 +139,9 @@ final netlist, IRQ_ERR_EN held at 0, against 1.1  equivalent      46
 the same with the bit held at 1 (failing case)    differs (irq)   180
 ================================================  ==============  =======
 
+The proofs ran on route-top-19. Route-top-20's final netlist is the same file
+to the byte (the checks' input hashes matched), so they were not run again.
+
 The first proof of the final netlist, with the new register under its spare
 name, ended undecided after 972 s: the hints from synthesis name the register
 ``u_regs.irq_err_en`` and the checker found no partner for it. The proof's
@@ -145,7 +151,7 @@ copy of the netlist now gives the spare cell that name
 Other checks
 ------------
 
-On route-top-19 the layout check, scan shift (193 chains at the top, 843 spare
+On route-top-20 the layout check, scan shift (193 chains at the top, 843 spare
 flops left off), four-state netlists, collar, scan reach, BIST and the plan
 targets (drop shares left out) passed. The top now has 104,412 logic cells and
 1,011 spare cells (0.97%).
