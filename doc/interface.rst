@@ -36,7 +36,7 @@ port                   dir  width  clock   function
 ``apb_prdata``         out  32     pclk
 ``apb_pready``         out  1      pclk
 ``apb_pslverr``        out  1      pclk
-``irq``                out  1      pclk    level, job done or BIST done
+``irq``                out  1      pclk    level, from STATUS and CTRL
 ``test_mode``          in   1      --      scan test mode, static
 ``scan_en``            in   1      --      scan shift enable
 ``scan_in``            in   N      clk/    chain inputs (see the plan, Scan)
@@ -101,7 +101,8 @@ addr    name          access  clock   fields
 0x000   ID            RO      clk     0x544D5501
 0x004   CTRL          RW, I   clk     [0] VARIANT (0 outgoing, 1 incoming),
                                       [1] PASS (0 products, 1 norm),
-                                      [8] IRQ_DONE_EN, [9] IRQ_BIST_EN
+                                      [8] IRQ_DONE_EN, [9] IRQ_BIST_EN,
+                                      [10] IRQ_ERR_EN; reset 0
 0x008   LENGTH        RW, I   clk     [15:0] channels (pass 0) or pairs
                                       (pass 1); reset 128; 0 is refused
 0x00C   COMMAND       WO      clk     [0] START, [1] BIST; exactly one bit
@@ -127,8 +128,14 @@ job's last beat has left on ``dma_out_``; BIST_DONE when a BIST run ends.
 NAN is set by a NaN in pass 0 (gate unit) or pass 1 (norm), FRAME_ERR by a
 misplaced ``_last``.
 
-``irq`` is ``(DONE and IRQ_DONE_EN) or (BIST_DONE and IRQ_BIST_EN)``, seen in
-``pclk`` three or four edges after the change.
+``irq`` is a level:
+
+    ``(DONE and IRQ_DONE_EN) or (BIST_DONE and IRQ_BIST_EN) or
+    ((NAN or FRAME_ERR) and IRQ_ERR_EN)``
+
+It is seen in ``pclk`` three or four edges after a change of any of these
+bits. A stream error therefore holds ``irq`` high until both NAN and
+FRAME_ERR have been cleared, or IRQ_ERR_EN has.
 
 Transfers that complete with PSLVERR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -416,8 +416,8 @@ All crossings are between ``clk`` and ``pclk`` and sit in ``tmu_apb`` and
   through a two-flop ``tmu_sync``. Address, write data and write flag are
   held stable while the request is high; read data and the error flag are held
   stable while the acknowledge is high.
-* ``irq``: the level ``(DONE and IRQ_DONE_EN) or (BIST_DONE and IRQ_BIST_EN)``
-  through a ``tmu_sync`` into ``pclk``, then a register.
+* ``irq``: the register file's interrupt level (interface specification,
+  section "Registers") through a ``tmu_sync`` into ``pclk``, then a register.
 * Main reset state into ``pclk`` (APB_STATUS.MAIN_RESET) through a
   ``tmu_sync``.
 
@@ -655,3 +655,37 @@ floorplan. One change followed in release 1.1 without a change of function:
 the sequencer's edge-2 control registers were split into a reset array and a
 plain array (``tmu_seq``), because the simulator warned that two processes
 wrote one array. Equivalence of the final netlists with the RTL covers it.
+
+Release 1.2 changes the function of ``tmu_regs``: chip integration asked for
+an interrupt on stream errors after release 1.1, and CTRL.IRQ_ERR_EN with its
+term of ``irq`` was added for it. This request is the only reason for a change
+of function in the RTL since the freeze. The change does not reopen the
+floorplan, because it is made on the routed top with spare cells (section
+"Engineering changes").
+
+Engineering changes
+-------------------
+
+A change of function after the RTL freeze is made on the routed databases of
+the last release, whose base layers are treated as taped out. The RTL takes
+the change first, and the layout follows it with the spare cells of the level
+and new wiring on the metal and via layers (section "Spare cells").
+
+=======  ==========================  ======================  ==========================  ====================
+release  change                      reason                  levels                      masks
+=======  ==========================  ======================  ==========================  ====================
+1.2      stream-error interrupt      request of chip         top only (``u_regs`` in     metal and via layers
+         (CTRL.IRQ_ERR_EN, bit 10)   integration             ``palisade_tmu``)           only
+=======  ==========================  ======================  ==========================  ====================
+
+Release 1.2, stream-error interrupt. Chip integration asked for an interrupt
+on stream errors after the RTL freeze and after release 1.1, and the base
+layers of release 1.1 are treated as taped out. CTRL bit 10 (IRQ_ERR_EN) is
+added, and ``irq`` gains the term ``(NAN or FRAME_ERR) and IRQ_ERR_EN``
+(interface specification, section "Registers"). Only the APB register file of
+the top changes. Its new register and gates are made with the top's spare
+cells, of which four groups are placed beside the APB registers. The
+partitions ``tmu_tile`` and ``tmu_norm`` are not touched, so their layouts
+must keep every byte. No base layer changes. The metal and via layers whose
+shapes change are those that the metal-only comparison of the 1.1 and 1.2 top
+layouts lists (``make metal-only``).
