@@ -87,6 +87,13 @@ package tmu_tb_bench_pkg;
       endcase
     endfunction
 
+    // the irq level that CTRL asks for with this STATUS
+    function bit irq_wanted(input logic [31:0] status);
+      return (status[STATUS_DONE] && (ctrl_value & CTRL_IRQ_DONE) != 0) ||
+             (status[STATUS_BIST_DONE] && (ctrl_value & CTRL_IRQ_BIST) != 0) ||
+             ((status[STATUS_NAN] || status[STATUS_FRAME_ERR]) && (ctrl_value & CTRL_IRQ_ERR) != 0);
+    endfunction
+
     function void note_write(input logic [11:0] addr, input logic [31:0] data);
       if (addr >= ADDR_BETA) begin
         beta_word[6'((addr - ADDR_BETA) >> 2)] = data;
@@ -823,10 +830,12 @@ package tmu_tb_bench_pkg;
       if (vif.in_taken != in_goal) begin
         vif.fail($sformatf("%s: %0d dma_in_ beats taken, expected %0d", what, vif.in_taken, in_goal));
       end
+      check_irq(status, what);
       vif.me_open = 1'b0;
       vif.in_open = 1'b0;
       apb_write(ADDR_STATUS, STATUS_STICKY);
       check_status('0, 32'h0000_003D);
+      check_irq('0, {what, ", STATUS cleared"});
       vif.note($sformatf("%s done: %0d result beats checked", what, job.out_beats));
     endtask
 
@@ -939,6 +948,15 @@ package tmu_tb_bench_pkg;
       end while (status[index] !== level && polls < limit_reads);
       if (status[index] !== level) begin
         vif.fail($sformatf("%s: STATUS bit %0d not %b after %0d reads", what, index, level, limit_reads));
+      end
+    endtask
+
+    // irq against the model, once a STATUS value read has had time to reach it
+    task check_irq(input logic [31:0] status, input string what);
+      wait_pclk(5);
+      if (vif.irq_level !== irq_wanted(status)) begin
+        vif.fail($sformatf("%s: irq %b with STATUS %h and CTRL %h, expected %b", what, vif.irq_level, status,
+                           ctrl_value, irq_wanted(status)));
       end
     endtask
 
@@ -1228,17 +1246,21 @@ package tmu_tb_bench_pkg;
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_RANDOM, 90);
       vif.me_hold = 1'b0;
       vif.in_hold = 1'b0;
-      start_job(job);
+      start_job(job, CTRL_IRQ_ERR);
+      wait_irq(1'b1, 8000, "nan pass 0 with IRQ_ERR_EN");
       wait_results(40000, "nan pass 0");
 
-      // NAN is sticky and cleared by writing 1; DONE and NAN are cleared apart
+      // NAN is sticky and cleared by writing 1; DONE and NAN are cleared apart, and irq
+      // follows NAN
       check_status(32'h0000_0014, 32'h0000_003F);
       apb_write(ADDR_STATUS, 32'h0000_0004);
       check_status(32'h0000_0010, 32'h0000_003F);
+      check_irq(32'h0000_0010, "nan pass 0, DONE cleared");
       apb_write(ADDR_STATUS, 32'h0000_0000);
       check_status(32'h0000_0010, 32'h0000_003F);
       apb_write(ADDR_STATUS, 32'h0000_0010);
       check_status(32'h0000_0000, 32'h0000_003F);
+      wait_irq(1'b0, 6, "nan pass 0, NAN cleared");
       vif.me_open = 1'b0;
       if (vif.me_taken != me_goal) begin
         vif.fail($sformatf("nan: %0d me_ beats taken, expected %0d", vif.me_taken, me_goal));
@@ -1253,12 +1275,12 @@ package tmu_tb_bench_pkg;
       kinds = '{PAIR_PRODUCTS, PAIR_NAN, PAIR_INFINITY, PAIR_NAN_GATE, PAIR_PRODUCTS};
       make_pass1_job(job, kinds);
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
-      run_job(job, "nan pass 1");
+      run_job(job, "nan pass 1", CTRL_IRQ_ERR);
 
       vif.note("nan: clean pass 1 leaves NAN clear");
       kinds = '{PAIR_PRODUCTS, PAIR_WIDE};
       make_pass1_job(job, kinds);
-      run_job(job, "nan clean pass 1");
+      run_job(job, "nan clean pass 1", CTRL_IRQ_ERR);
 
       vif.note("nan: pass 1 with an infinity only");
       kinds = '{PAIR_INFINITY};
@@ -1365,6 +1387,7 @@ package tmu_tb_bench_pkg;
       check_status(32'h0000_0001, 32'h0000_003F);
       apb_write_refused(ADDR_CTRL, CTRL_INCOMING);
       apb_write_refused(ADDR_CTRL, '0);
+      apb_write_refused(ADDR_CTRL, CTRL_NORM | CTRL_IRQ_DONE | CTRL_IRQ_ERR);
       apb_write_refused(ADDR_LENGTH, 32'h0000_0001);
       apb_write_refused(ADDR_EPSILON, 32'h3F80_0000);
       apb_write_refused(ADDR_GAMMA + 12'd4, 32'h4000_4000);
@@ -1413,7 +1436,7 @@ package tmu_tb_bench_pkg;
       end
       apb_write(ADDR_CTRL, CTRL_IRQ_DONE);
       wait_irq(1'b1, 6, "IRQ_DONE_EN set with DONE");
-      apb_write(ADDR_CTRL, CTRL_IRQ_BIST);
+      apb_write(ADDR_CTRL, CTRL_IRQ_BIST | CTRL_IRQ_ERR);
       wait_irq(1'b0, 6, "IRQ_DONE_EN cleared");
       apb_write(ADDR_CTRL, CTRL_IRQ_DONE);
       wait_irq(1'b1, 6, "IRQ_DONE_EN set again");
@@ -1426,6 +1449,43 @@ package tmu_tb_bench_pkg;
       kinds = '{PAIR_PRODUCTS, PAIR_PRODUCTS, PAIR_MEAN_4096};
       make_pass1_job(job, kinds, 1);
       run_job(job, "apb frame job");
+
+      vif.note("apb: irq follows FRAME_ERR and NAN with IRQ_ERR_EN");
+      kinds = '{PAIR_PRODUCTS, PAIR_CONSTANT};
+      make_pass1_job(job, kinds, 0);
+      start_job(job);
+      wait_results(1000, "apb frame irq job");
+      wait_status_bit(STATUS_DONE, 1'b1, 10, "apb frame irq job");
+      apb_write(ADDR_STATUS, 32'h0000_0004);
+      apb_write(ADDR_CTRL, CTRL_IRQ_DONE | CTRL_IRQ_BIST);
+      check_status(32'h0000_0020, 32'h0000_003F);
+      check_irq(32'h0000_0020, "FRAME_ERR with IRQ_ERR_EN clear");
+      apb_write(ADDR_CTRL, CTRL_IRQ_ERR);
+      wait_irq(1'b1, 6, "IRQ_ERR_EN set with FRAME_ERR");
+      apb_check(ADDR_CTRL, CTRL_IRQ_ERR);
+      apb_write(ADDR_STATUS, 32'h0000_0020);
+      wait_irq(1'b0, 6, "FRAME_ERR cleared by writing 1");
+      vif.me_open = 1'b0;
+      vif.in_open = 1'b0;
+
+      // NAN raises irq during the job, and a CTRL write meanwhile is refused
+      kinds = '{PAIR_NAN, PAIR_PRODUCTS};
+      make_pass1_job(job, kinds);
+      vif.me_hold = 1'b1;
+      start_job(job, CTRL_IRQ_ERR);
+      apb_write_refused(ADDR_CTRL, CTRL_NORM);
+      apb_check(ADDR_CTRL, CTRL_NORM | CTRL_IRQ_ERR);
+      vif.me_hold = 1'b0;
+      wait_irq(1'b1, 400, "NAN with IRQ_ERR_EN");
+      wait_results(1000, "apb nan irq job");
+      wait_status_bit(STATUS_DONE, 1'b1, 10, "apb nan irq job");
+      apb_write(ADDR_STATUS, 32'h0000_0004);
+      check_status(32'h0000_0010, 32'h0000_003F);
+      check_irq(32'h0000_0010, "NAN with IRQ_ERR_EN, DONE cleared");
+      apb_write(ADDR_STATUS, 32'h0000_0010);
+      wait_irq(1'b0, 6, "NAN cleared by writing 1");
+      vif.me_open = 1'b0;
+      vif.in_open = 1'b0;
 
       vif.note("apb: COMMAND.BIST while a job runs");
       kinds = '{PAIR_PRODUCTS, PAIR_PRODUCTS};
@@ -1653,8 +1713,9 @@ package tmu_tb_bench_pkg;
       int kinds [$];
       logic [31:0] data;
 
+      // in pass 0 channel 0 has me_last misplaced, so irq is high from FRAME_ERR when rst_n falls
       if (pass0) begin
-        make_pass0_job(job, 1'b0, 2, DATA_PLAIN);
+        make_pass0_job(job, 1'b0, 2, DATA_PLAIN, 0);
         set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
       end else begin
         make_random_pass1_job(job, 12);
@@ -1662,9 +1723,12 @@ package tmu_tb_bench_pkg;
       end
       vif.me_hold = 1'b0;
       vif.in_hold = 1'b0;
-      start_job(job);
+      start_job(job, CTRL_IRQ_ERR);
       while (vif.out_checked < out_goal - longint'(job.out_beats) + (pass0 ? 700 : 40)) begin
         wait_clk(1);
+      end
+      if (pass0) begin
+        wait_irq(1'b1, 40, {what, ", irq from FRAME_ERR"});
       end
       wait_clk(random_range(0, 15));
       quiesce_sources(what);
@@ -1700,29 +1764,33 @@ package tmu_tb_bench_pkg;
       // first access once MAIN_RESET reads 0
       apb_check(ADDR_CTRL, '0);
       check_reset_values(what);
+      check_irq('0, {what, ", irq after rst_n"});
       run_job(next, {what, ", next job"});
     endtask
 
-    // presetn alone while a job runs and irq is high
-    task apb_reset_in_traffic(input int low_pclk, input string what);
+    // presetn alone while a job runs and irq is high, from DONE or from a misplaced _last
+    task apb_reset_in_traffic(input int low_pclk, input logic [31:0] irq_enable, input string what);
       job_t job;
       int kinds [$];
       logic [31:0] data;
       bit error;
+      bit frame_fault;
       realtime fall_at;
 
+      frame_fault = irq_enable == CTRL_IRQ_ERR;
       kinds = '{PAIR_CONSTANT};
-      make_pass1_job(job, kinds);
+      make_pass1_job(job, kinds, frame_fault ? 0 : -1);
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
       vif.me_hold = 1'b0;
       vif.in_hold = 1'b0;
-      start_job(job, CTRL_IRQ_DONE);
+      start_job(job, irq_enable);
       wait_results(2000, what);
-      wait_irq(1'b1, 40, {what, ", DONE"});
+      wait_irq(1'b1, 40, {what, ", irq"});
 
-      // DONE stays set into the next job, so irq stays high until presetn
+      // DONE and FRAME_ERR stay set into the next job, so irq stays high until presetn
       make_random_pass1_job(job, 10);
-      apb_write(ADDR_CTRL, job.ctrl | CTRL_IRQ_DONE);
+      job.frame_error = frame_fault;
+      apb_write(ADDR_CTRL, job.ctrl | irq_enable);
       apb_write(ADDR_LENGTH, 32'(job.length));
       me_goal += longint'(job.me_beats);
       in_goal += longint'(job.in_beats);
@@ -1740,7 +1808,7 @@ package tmu_tb_bench_pkg;
       wait_resets_released();
 
       // the job goes on under presetn; the first transfer is set up on release edge 5
-      apb_check(ADDR_CTRL, job.ctrl | CTRL_IRQ_DONE);
+      apb_check(ADDR_CTRL, job.ctrl | irq_enable);
       wait_irq(1'b1, 6, {what, ", irq after presetn"});
       finish_job(job, what);
       apb_write(ADDR_CTRL, '0);
@@ -1784,7 +1852,7 @@ package tmu_tb_bench_pkg;
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
       vif.me_hold = 1'b0;
       vif.in_hold = 1'b0;
-      run_job(job, {what, ", job"});
+      run_job(job, {what, ", job"}, CTRL_IRQ_ERR);
     endtask
 
     // rst_n swept over a clk register transfer, one clk cycle at a time
@@ -1877,7 +1945,7 @@ package tmu_tb_bench_pkg;
             default: addr = ADDR_GAMMA + 12'(4 * random_range(0, 63));
           endcase
           case (pick)
-            0: value = 32'(random_range(0, 3)) | 32'(random_range(0, 3)) << 8;
+            0: value = 32'(random_range(0, 3)) | 32'(random_range(0, 7)) << 8;
             1: value = 32'(random_range(1, 65535));
             2: value = 32'h3000_0000 | 32'(random_range(0, 1 << 24));
             default: value = {random_gamma(), random_beta()};
@@ -1934,8 +2002,8 @@ package tmu_tb_bench_pkg;
       main_reset_in_traffic(200, 1'b0, "rst_n in pass-1 traffic");
       main_reset_in_traffic(32, 1'b0, "rst_n of minimum length in pass-1 traffic");
       main_reset_in_traffic(60, 1'b1, "rst_n in pass-0 traffic");
-      apb_reset_in_traffic(20, "presetn in traffic");
-      apb_reset_in_traffic(8, "presetn of minimum length in traffic");
+      apb_reset_in_traffic(20, CTRL_IRQ_DONE, "presetn in traffic");
+      apb_reset_in_traffic(8, CTRL_IRQ_ERR, "presetn of minimum length in traffic, irq from FRAME_ERR");
       minimum_resets(0, "both resets, rst_n first");
       minimum_resets(1, "both resets, presetn first");
       minimum_resets(2, "rst_n alone, minimum length");

@@ -19,7 +19,8 @@ package tmu_tb_pkg;
   localparam logic [31:0] CTRL_NORM     = 32'h0000_0002;
   localparam logic [31:0] CTRL_IRQ_DONE = 32'h0000_0100;
   localparam logic [31:0] CTRL_IRQ_BIST = 32'h0000_0200;
-  localparam logic [31:0] CTRL_MASK     = 32'h0000_0303;
+  localparam logic [31:0] CTRL_IRQ_ERR  = 32'h0000_0400;
+  localparam logic [31:0] CTRL_MASK     = 32'h0000_0703;
 
   localparam logic [31:0] COMMAND_START = 32'h0000_0001;
   localparam logic [31:0] COMMAND_BIST  = 32'h0000_0002;
