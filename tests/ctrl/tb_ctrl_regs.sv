@@ -348,6 +348,59 @@ module tb_ctrl_regs;
     end
   end
 
+  // irq against CTRL and STATUS: a change of the level that they ask for must reach irq on
+  // the third or fourth pclk edge after it, and not before. Either reset restarts the
+  // comparison, since it clears irq_level in the same edge as STATUS.
+  logic    irq_wanted;
+  logic    irq_old;
+  logic    irq_new = 1'b0;
+  bit      irq_old_known = 1'b0;
+  bit      irq_counted = 1'b0;
+  int      irq_age = 0;              // pclk edges after the latest change
+  realtime irq_change_time = 0;
+  int      irq_changes [3:4];
+
+  assign irq_wanted = (u_regs.status_done & u_regs.irq_done_en) | (u_regs.status_bist_done & u_regs.irq_bist_en)
+                    | ((u_regs.status_nan | u_regs.status_frame) & u_regs.irq_err_en);
+
+  initial begin
+    irq_changes[3] = 0;
+    irq_changes[4] = 0;
+  end
+
+  always @(irq_wanted) begin
+    irq_old = irq_new;
+    irq_old_known = irq_age >= 4;
+    irq_new = irq_wanted;
+    irq_age = 0;
+    irq_counted = 1'b0;
+    irq_change_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if ($realtime > irq_change_time) begin
+      irq_age++;
+    end
+    #1;
+    if (!armed || prst !== 1'b0 || rst_top !== 1'b0) begin
+      irq_old_known = 1'b0;
+      irq_age = 0;
+    end else begin
+      if (irq_age >= 1 && irq_age <= 2 && irq_old_known) begin
+        check(irq === irq_old, $sformatf("irq %b on pclk edge %0d after CTRL and STATUS asked for %b", irq, irq_age,
+                                         irq_new));
+      end
+      if (irq_age >= 3 && irq_age <= 4 && irq_old_known && !irq_counted && irq === irq_new) begin
+        irq_changes[irq_age]++;
+        irq_counted = 1'b1;
+      end
+      if (irq_age >= 4) begin
+        check(irq === irq_new, $sformatf("irq %b, CTRL and STATUS ask for %b since %0d pclk edges", irq, irq_new,
+                                         irq_age));
+      end
+    end
+  end
+
   task automatic expect_irq(input logic level);
     int edges;
     edges = 0;
@@ -424,7 +477,7 @@ module tb_ctrl_regs;
 
     $display("-- CTRL");
     write_reg(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0);
-    expect_read(ADDR_CTRL, 32'h0000_0303);
+    expect_read(ADDR_CTRL, 32'h0000_0703);
     check(cfg_variant === 1'b1 && cfg_pass === 1'b1, "CTRL fields not at the outputs");
     write_reg(ADDR_CTRL, 32'h0000_0102, 1'b0);
     expect_read(ADDR_CTRL, 32'h0000_0102);
@@ -536,7 +589,7 @@ module tb_ctrl_regs;
     back_to_back = 1'b0;
 
     $display("-- job: busy refusals, DONE, irq");
-    write_reg(ADDR_CTRL, 32'h0000_0101, 1'b0);
+    write_reg(ADDR_CTRL, 32'h0000_0501, 1'b0);
     starts = job_starts;
     write_reg(ADDR_COMMAND, 32'h0000_0001, 1'b0);
     check(job_starts == starts + 1 && busy === 1'b1, "START did not start a job");
@@ -549,7 +602,7 @@ module tb_ctrl_regs;
     write_reg(ADDR_COMMAND, 32'h0000_0001, 1'b1);
     write_reg(ADDR_COMMAND, 32'h0000_0002, 1'b1);
     write_reg(ADDR_STATUS, 32'h0000_003F, 1'b0);
-    expect_read(ADDR_CTRL, 32'h0000_0101);
+    expect_read(ADDR_CTRL, 32'h0000_0501);
     expect_read(ADDR_LENGTH, 32'h0000_0080);
     expect_read(ADDR_GAMMA, shadow[0]);
     expect_read(ADDR_BETA + 12'd4, shadow[65]);
@@ -574,6 +627,8 @@ module tb_ctrl_regs;
     write_reg(ADDR_COMMAND, 32'h0000_0001, 1'b1);
     write_reg(ADDR_COMMAND, 32'h0000_0002, 1'b1);
     write_reg(ADDR_CTRL, 32'h0000_0300, 1'b1);
+    write_reg(ADDR_CTRL, 32'h0000_0600, 1'b1);
+    expect_read(ADDR_CTRL, 32'h0000_0200);
     write_reg(ADDR_GAMMA + 12'd8, 32'h0, 1'b1);
     check(bist_starts == starts + 1 && job_starts == 1, "a refused COMMAND started something");
     pulse_job_done();
@@ -590,16 +645,44 @@ module tb_ctrl_regs;
     expect_read(ADDR_STATUS, 32'h0000_0000);
 
     $display("-- NAN and FRAME_ERR");
+    write_reg(ADDR_CTRL, 32'h0000_0300, 1'b0);
     pulse_nan();
     expect_read(ADDR_STATUS, 32'h0000_0010);
     pulse_frame();
     expect_read(ADDR_STATUS, 32'h0000_0030);
+    check(irq === 1'b0, "irq with NAN and FRAME_ERR, IRQ_ERR_EN clear");
     write_reg(ADDR_STATUS, 32'h0000_0010, 1'b0);
     expect_read(ADDR_STATUS, 32'h0000_0020);
     write_reg(ADDR_STATUS, 32'h0000_0020, 1'b1, 4'b0001);
     expect_read(ADDR_STATUS, 32'h0000_0020);
     write_reg(ADDR_STATUS, 32'h0000_0020, 1'b0);
     expect_read(ADDR_STATUS, 32'h0000_0000);
+
+    $display("-- NAN and FRAME_ERR with IRQ_ERR_EN");
+    write_reg(ADDR_CTRL, 32'h0000_0400, 1'b0);
+    expect_read(ADDR_CTRL, 32'h0000_0400);
+    pulse_frame();
+    expect_irq(1'b1);
+    expect_read(ADDR_STATUS, 32'h0000_0020);
+    write_reg(ADDR_STATUS, 32'h0000_0020, 1'b0);
+    expect_irq(1'b0);
+    pulse_nan();
+    expect_irq(1'b1);
+    pulse_frame();
+    write_reg(ADDR_STATUS, 32'h0000_0010, 1'b0);
+    expect_read(ADDR_STATUS, 32'h0000_0020);
+    check(irq === 1'b1, "irq fell although FRAME_ERR is still set");
+    write_reg(ADDR_CTRL, 32'h0000_0300, 1'b0);
+    expect_irq(1'b0);
+    write_reg(ADDR_CTRL, 32'h0000_0400, 1'b0);
+    expect_irq(1'b1);
+    write_reg(ADDR_STATUS, 32'h0000_0020, 1'b0);
+    expect_irq(1'b0);
+    pulse_job_done();
+    pulse_bist_done();
+    expect_read(ADDR_STATUS, 32'h0000_000C);
+    check(irq === 1'b0, "irq from DONE or BIST_DONE with IRQ_ERR_EN alone");
+    write_reg(ADDR_STATUS, 32'h0000_000C, 1'b0);
 
     $display("-- set wins over a clear in the same cycle");
     write_reg(ADDR_CTRL, 32'h0000_0100, 1'b0);
@@ -615,6 +698,11 @@ module tb_ctrl_regs;
     write_reg(ADDR_STATUS, 32'h0000_0014, 1'b0);
     expect_irq(1'b0);
     expect_read(ADDR_STATUS, 32'h0000_0000);
+
+    $display("-- main reset with IRQ_ERR_EN and NAN set");
+    write_reg(ADDR_CTRL, 32'h0000_0700, 1'b0);
+    pulse_nan();
+    expect_irq(1'b1);
 
     $display("-- main reset during a norm read: PSLVERR");
     fork
@@ -637,7 +725,13 @@ module tb_ctrl_regs;
     repeat (20) @(posedge clk);
     #211 rst_n = 1'b1;
     wait_main_domain();
+    back_to_back = 1'b1;
+    expect_read(ADDR_CTRL, 32'd0);
+    back_to_back = 1'b0;
+    check(irq === 1'b0, "irq after the main reset");
     check_reset_values();
+    write_reg(ADDR_CTRL, 32'h0000_0400, 1'b0);
+    expect_read(ADDR_CTRL, 32'h0000_0400);
     check(job_starts == 1 && bist_starts == 1, "start pulses around the main reset");
 
     $display("-- main reset at varying points of a transfer: either outcome must be whole");
@@ -720,6 +814,24 @@ module tb_ctrl_regs;
     back_to_back = 1'b0;
     expect_read(ADDR_STATUS, 32'h0000_0004);
 
+    $display("-- presetn with IRQ_ERR_EN and FRAME_ERR set: CTRL kept, irq back");
+    write_reg(ADDR_STATUS, 32'h0000_003C, 1'b0);
+    write_reg(ADDR_CTRL, 32'h0000_0400, 1'b0);
+    pulse_frame();
+    expect_irq(1'b1);
+    @(posedge pclk);
+    #300 presetn = 1'b0;
+    repeat (8) @(posedge pclk);
+    #700 presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    #200;
+    back_to_back = 1'b1;
+    expect_read(ADDR_CTRL, 32'h0000_0400);
+    back_to_back = 1'b0;
+    expect_irq(1'b1);
+    write_reg(ADDR_STATUS, 32'h0000_0020, 1'b0);
+    expect_irq(1'b0);
+
     $display("-- both resets together");
     rst_n = 1'b0;
     #3100 presetn = 1'b0;
@@ -732,6 +844,8 @@ module tb_ctrl_regs;
     check(irq === 1'b0, "irq after both resets");
 
     $display("irq latency in pclk edges: 2 x%0d, 3 x%0d, 4 x%0d", irq_latency[2], irq_latency[3], irq_latency[4]);
+    $display("irq after a change of CTRL and STATUS: edge 3 x%0d, edge 4 x%0d", irq_changes[3], irq_changes[4]);
+    check(irq_changes[3] + irq_changes[4] > 0, "no change of irq was timed against CTRL and STATUS");
     $display("%0d pclk cycles held for a falling acknowledge, at most %0d wait cycles in a transfer", holds, most_waits);
     check(holds > 0, "no transfer waited for the acknowledge to fall");
     $display("%0d checks, %0d errors, %0d job starts, %0d BIST starts", checks, errors, job_starts, bist_starts);
