@@ -684,6 +684,17 @@ module tb_ctrl_regs;
     check(irq === 1'b0, "irq from DONE or BIST_DONE with IRQ_ERR_EN alone");
     write_reg(ADDR_STATUS, 32'h0000_000C, 1'b0);
 
+    // FRAME_ERR set at six clk phases across the pclk period, so that irq rises on
+    // both the third and the fourth pclk edge
+    for (int delay = 0; delay < 6; delay++) begin
+      @(posedge pclk);
+      repeat (delay) @(negedge clk);
+      pulse_frame();
+      expect_irq(1'b1);
+      write_reg(ADDR_STATUS, 32'h0000_0020, 1'b0);
+      expect_irq(1'b0);
+    end
+
     $display("-- set wins over a clear in the same cycle");
     write_reg(ADDR_CTRL, 32'h0000_0100, 1'b0);
     pulse_nan();
@@ -845,7 +856,7 @@ module tb_ctrl_regs;
 
     $display("irq latency in pclk edges: 2 x%0d, 3 x%0d, 4 x%0d", irq_latency[2], irq_latency[3], irq_latency[4]);
     $display("irq after a change of CTRL and STATUS: edge 3 x%0d, edge 4 x%0d", irq_changes[3], irq_changes[4]);
-    check(irq_changes[3] + irq_changes[4] > 0, "no change of irq was timed against CTRL and STATUS");
+    check(irq_changes[3] > 0 && irq_changes[4] > 0, "irq was not timed on both the third and the fourth edge");
     $display("%0d pclk cycles held for a falling acknowledge, at most %0d wait cycles in a transfer", holds, most_waits);
     check(holds > 0, "no transfer waited for the acknowledge to fall");
     $display("%0d checks, %0d errors, %0d job starts, %0d BIST starts", checks, errors, job_starts, bist_starts);
