@@ -669,7 +669,10 @@ Engineering changes
 A change of function after the RTL freeze is made on the routed databases of
 the last release, whose base layers are treated as taped out. The RTL takes
 the change first, and the layout follows it with the spare cells of the level
-and new wiring on the metal and via layers (section "Spare cells").
+and new wiring on the metal and via layers (section "Spare cells"). The
+changed level must pass the function checks on the changed RTL, the proof
+that its final netlist equals that RTL, and the metal-only comparison with the
+released layout.
 
 =======  ==========================  ======================  ==========================  ====================
 release  change                      reason                  levels                      masks
