@@ -677,8 +677,8 @@ released layout.
 =======  ==========================  ======================  ==========================  ====================
 release  change                      reason                  levels                      masks
 =======  ==========================  ======================  ==========================  ====================
-1.2      stream-error interrupt      request of chip         top only (``u_regs`` in     metal and via layers
-         (CTRL.IRQ_ERR_EN, bit 10)   integration             ``palisade_tmu``)           only
+1.2      stream-error interrupt      request of chip         top only (``u_regs`` in     M2, M3, M4, M5, V1,
+         (CTRL.IRQ_ERR_EN, bit 10)   integration             ``palisade_tmu``)           V2, V3, V4
 =======  ==========================  ======================  ==========================  ====================
 
 Release 1.2, stream-error interrupt. Chip integration asked for an interrupt
@@ -691,4 +691,8 @@ cells, of which four groups are placed beside the APB registers. The
 partitions ``tmu_tile`` and ``tmu_norm`` are not touched, so their layouts
 must keep every byte. No base layer changes. The metal and via layers whose
 shapes change are those that the metal-only comparison of the 1.1 and 1.2 top
-layouts lists (``make metal-only``).
+layouts lists (``make metal-only``): on route-top-20 these were M2 to M5 and
+V1 to V4, and M1 and every layer from V5 up kept their shapes. Fifteen spare
+cells in four groups carry the change, every master that it needs was in the
+mix, and the other nets near it are held while the change is routed
+(``runs/change_01_irq_err_en.rst``).
