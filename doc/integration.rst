@@ -17,6 +17,14 @@ release bars, with the same figures (run record "First make signoff run, the
 release run"). Each table names its run. Ports and registers are specified in the interface
 specification, which these notes do not repeat.
 
+Release 1.1 (layouts ``route-tile-14``, ``route-norm-11`` and
+``route-top-18``, run record "Release 1.1: recording and release runs") adds
+spare cells at every level and closes the one open budget row of 1.0. The power and drop table below gives its figures; the other tables
+keep their 1.0 runs, and the README lists what changed between them. Release
+1.2 changes 1.1's top on metal and via layers alone for the stream-error
+interrupt (CTRL.IRQ_ERR_EN), so every pin, outline and view of the partitions
+stays 1.1's.
+
 Views
 -----
 
@@ -212,12 +220,12 @@ the partitions' M6 straps.
 =================================  ======================  ====================================
 figure                             value                   run
 =================================  ======================  ====================================
-power, workload at TT, func        456.7 mW                sign-off of route-top-9
-static drop, top                   0.74% (5.18 mV, VDD)    sign-off of route-top-9
-static drop, tile and norm alone   0.21% and 0.19%         sign-off of route-tile-12 and
-                                                           route-norm-9
-worst partition net, top and own   0.945% (u_tile2 VDD)    plan targets on the sign-off runs of
-                                                           route-top-9 and route-tile-12
+power, workload at TT, func        457.96 mW               release run of 1.1 (route-top-18)
+static drop, top                   0.905% (6.34 mV, VDD)   release run of 1.1 (route-top-18)
+static drop, tile and norm alone   0.217% and 0.221%       release run of 1.1 (route-tile-14
+                                                           and route-norm-11)
+worst partition net, top and own   0.956%                  plan targets on the recording run
+                                                           of 1.1
 =================================  ======================  ====================================
 
 The drop was solved with ideal supplies at the M9 straps. The plan gives each

@@ -1,5 +1,5 @@
-Recording make signoff run of release 1.1
-==========================================
+Release 1.1: recording and release runs
+=======================================
 
 ``make signoff`` (``scripts/signoff.sh``) in a clean clone of commit 663416c,
 on 2026-12-24 from 17:24 to 20:22 UTC (2 h 57 min), on 15 cores and 47 GB. Each
@@ -78,5 +78,45 @@ check, the scan reach list (spares with their own reason), the BIST over APB
 and the plan targets with the drop shares (``cells/spares`` at 1.00%, 1.00%
 and 0.98%).
 
-Not run here: the release bars (``--release``), ``make handoff`` on these
-layouts, and the window draws of the DRC deck beyond the whole runs' own.
+Not run in this recording run: the release bars (``--release``), ``make
+handoff`` on these layouts, and the window draws of the DRC deck beyond the
+whole runs' own. The first two were made by the release run below.
+
+Release run
+-----------
+
+``make signoff RELEASE=1`` in a clean clone of commit 39df96e, whose
+``runs/signoff.csv`` holds the figures above, on 2026-12-24 from 21:07 to
+00:07 UTC (3 h 0 min), on the same machine. Each level's whole run was
+``signoff run signoff/LEVEL.toml --release``. The layouts came out the same
+to the byte (top DEF md5 61d826ea..., and the GDS hashes that release 1.2's
+change stage checks), and every figure equalled the record's.
+``build/signoff-all/verdicts.txt``::
+
+    # commit 39df96e, runs: signoff run --release, started 2026-12-24 21:07
+    flow-partitions              PASS  4 min
+    flow-top                     PASS  12 min
+    layout-check                 PASS  1 min
+    scan-shift                   PASS  0 min
+    four-state-rtl               PASS  0 min
+    four-state-netlists          PASS  0 min
+    flat-timing                  PASS  1 min
+    equivalence                  PASS  1 min
+    collar                       PASS  0 min
+    scan-reach                   PASS  1 min
+    bist                         PASS  1 min
+    signoff-tmu_tile             PASS  30 min
+    signoff-tmu_norm             PASS  42 min
+    signoff-palisade_tmu         PASS  134 min
+    targets                      PASS  0 min
+
+The verdicts, with the record check among the items::
+
+    SIGNOFF PASS tmu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tmu_norm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS palisade_tmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is this run, at commit 39df96e. ``make handoff`` in the same
+build after the run (00:13) wrote the hand-off views of the 1.1 layouts and
+passed its own check (51 items, a manifest of 40 files). The tools notes list
+the warnings of this run.
