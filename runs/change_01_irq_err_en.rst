@@ -156,5 +156,6 @@ flops left off), four-state netlists, collar, scan reach, BIST and the plan
 targets (drop shares left out) passed. The top now has 104,412 logic cells and
 1,011 spare cells (0.97%).
 
-Not run here: the sign-off command on release 1.2 (``make signoff`` and the
-release run), which this build was not made for.
+The sign-off command's whole runs were not made in this build. The recording
+``make signoff`` run at a21e758 rebuilt route-top-20 to the byte and passed
+(``runs/signoff_06_release_1_2.rst``); the release run is still to come.

@@ -9,11 +9,11 @@ palisade_tmu,exceptions,11
 palisade_tmu,hold_slack_ns,0.009254
 palisade_tmu,max_delays_ns,15.851
 palisade_tmu,period_ns,0.851
-palisade_tmu,power_mw,457.961
+palisade_tmu,power_mw,457.629
 palisade_tmu,setup_slack_ns,0.007892
-palisade_tmu,synth_cells,57354
-palisade_tmu,timed_endpoints,87309
-palisade_tmu,wire_length_um,1.16622e+06
+palisade_tmu,synth_cells,56905
+palisade_tmu,timed_endpoints,87315
+palisade_tmu,wire_length_um,1.16641e+06
 tmu_norm,bench_bist_cycles,16704
 tmu_norm,bench_plane_cycles,4096
 tmu_norm,cell_area_um2,11536.6
@@ -23,7 +23,7 @@ tmu_norm,excepted_endpoints,0
 tmu_norm,exceptions,3
 tmu_norm,hold_slack_ns,0.009803
 tmu_norm,period_ns,0.851
-tmu_norm,power_mw,39.506
+tmu_norm,power_mw,39.5054
 tmu_norm,setup_slack_ns,0.032145
 tmu_norm,synth_cells,72774
 tmu_norm,timed_endpoints,79661
@@ -37,7 +37,7 @@ tmu_tile,excepted_endpoints,0
 tmu_tile,exceptions,3
 tmu_tile,hold_slack_ns,0.010102
 tmu_tile,period_ns,0.851
-tmu_tile,power_mw,52.8401
+tmu_tile,power_mw,52.7731
 tmu_tile,setup_slack_ns,0.027966
 tmu_tile,synth_cells,50220
 tmu_tile,timed_endpoints,50981
