@@ -195,8 +195,9 @@ reset         clock     minimum low               usable again
 ``rst_n``     ``clk``   32 cycles, clock running  streams from the 9th ``clk`` edge after the
                                                   rise; main-domain registers over APB once
                                                   APB_STATUS.MAIN_RESET reads 0
-``presetn``   ``pclk``  8 cycles, clock running   a new APB transfer from ``pclk`` edge 5
-                                                  after the rise
+``presetn``   ``pclk``  8 cycles, clock running   a transfer whose setup phase is sampled
+                                                  at ``pclk`` edge 5 after the rise, or
+                                                  later, completes normally
 ============  ========  ========================  ==========================================
 
 At power-up this sequence is expected:
@@ -234,9 +235,9 @@ worst partition net, top and own   0.955%                  plan targets on the r
 The drop was solved with ideal supplies at the M9 straps. The plan gives each
 rail 3%: 2.2% for the top, fed at the chip's bumps, and 0.8% inside each
 partition. The chip's own grid from its bumps to the M9 straps is not in
-these figures. Counted within the top's share, it may add 1.46% (2.2% less
-the top's 0.74%). Within the 3% of the rail it could add 2.05% at the worst
-partition net (3% less 0.945%), so the top's share is the one that binds.
+these figures. Counted within the top's share, it may add 1.295% (2.2% less
+the top's 0.905%). Within the 3% of the rail it could add 2.045% at the worst
+partition net (3% less 0.955%), so the top's share is the one that binds.
 
 Memory BIST
 -----------
@@ -253,7 +254,7 @@ background, at most 12 macros at once. It runs only from APB:
   the routed netlists of ``route-top-9``, ``route-tile-12`` and
   ``route-norm-9``).
 * Read STATUS.BIST_FAIL, and BIST_FAIL0 and BIST_FAIL1 for each macro. The
-  flags hold until the next BIST starts.
+  flags hold until the next BIST starts or ``rst_n`` falls.
 * Write 1 to STATUS.BIST_DONE to clear it.
 
 ======  ==========  ======  =======  ==========================================

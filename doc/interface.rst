@@ -83,10 +83,11 @@ of channels ``4q + m`` at bits ``32m+31:32m``; ``dma_in_last`` is high on beat
 logits of channels ``32u + m`` at bits ``16m+15:16m``; ``me_last`` is high on
 beat 3. ``dma_out_`` beat ``v`` (0 to 15) of pair ``p`` holds the BF16 results
 of channels ``8v + m`` at bits ``16m+15:16m``; ``dma_out_last`` is high on beat
-15.
+15. In pass 1 ``dma_in_valid`` must not wait for transfers on ``me_``.
 
-A ``_last`` flag in the wrong place sets STATUS.FRAME_ERR. The design counts
-beats itself, so the data is taken as counted.
+A ``_last`` flag that is missing from the beat that should carry it, or set
+on any other beat, sets STATUS.FRAME_ERR. The design counts beats itself, so
+the data is taken as counted.
 
 Registers
 ---------
@@ -99,7 +100,8 @@ cycles (``apb_pready`` low meanwhile, at most 16 cycles).
 addr    name          access  clock   fields
 ======  ============  ======  ======  ===========================================
 0x000   ID            RO      clk     0x544D5501
-0x004   CTRL          RW, I   clk     [0] VARIANT (0 outgoing, 1 incoming),
+0x004   CTRL          RW, I   clk     [0] VARIANT (0 outgoing, 1 incoming,
+                                      pass 0 only),
                                       [1] PASS (0 products, 1 norm),
                                       [8] IRQ_DONE_EN, [9] IRQ_BIST_EN,
                                       [10] IRQ_ERR_EN; reset 0
@@ -111,11 +113,13 @@ addr    name          access  clock   fields
                                       [6] BIST_FAIL (any macro flag set)
 0x014   EPSILON       RW, I   clk     FP32, reset 0x3727C5AC (1.0e-5); only a
                                       positive normal number is taken
-0x018   BIST_FAIL0    RO      clk     fail flag of macros 0 to 31
-0x01C   BIST_FAIL1    RO      clk     [9:0] fail flags of macros 32 to 41
+0x018   BIST_FAIL0    RO      clk     fail flag of macros 0 to 31; reset 0
+0x01C   BIST_FAIL1    RO      clk     [9:0] fail flags of macros 32 to 41;
+                                      reset 0
 0x020   APB_STATUS    RO      pclk    [0] MAIN_RESET
 0x100+  GAMMA[n]      RW, I   clk     n = 0..63: gamma[2n] in [15:0],
-                                      gamma[2n+1] in [31:16]; reset 0x3F80
+                                      gamma[2n+1] in [31:16]; reset
+                                      0x3F803F80 (1.0 in both halves)
 0x200+  BETA[n]       RW, I   clk     as GAMMA; reset 0
 ======  ============  ======  ======  ===========================================
 
@@ -125,8 +129,10 @@ and are ignored on write. GAMMA[n] is at ``0x100 + 4n`` and BETA[n] at
 
 STATUS bits 2 to 5 are sticky and cleared by writing 1. DONE is set when a
 job's last beat has left on ``dma_out_``; BIST_DONE when a BIST run ends.
-NAN is set by a NaN in pass 0 (gate unit) or pass 1 (norm), FRAME_ERR by a
-misplaced ``_last``.
+BUSY is set when COMMAND.START is taken and clears on the edge that sets
+DONE. NAN is set by a NaN in pass 0 (gate unit) or pass 1 (norm), FRAME_ERR
+by a misplaced ``_last``. Each is set no later than DONE of the job that took
+the beat.
 
 ``irq`` is a level:
 
@@ -152,8 +158,10 @@ Each of these has no effect, and a read returns 0:
 * a write to GAMMA or BETA that holds an infinity or NaN in either half;
 * a COMMAND write with none or both of START and BIST, or while BUSY or
   BIST_BUSY;
-* any access to a clk register while the main domain is in reset, and any
-  such access in flight when it enters reset.
+* an access to a clk register set up one ``clk`` cycle or more after
+  ``rst_n`` falls, until APB_STATUS.MAIN_RESET reads 0; one set up earlier
+  completes either normally or with PSLVERR (section "Resets in
+  mid-transfer").
 
 Where requests meet
 -------------------
@@ -184,16 +192,20 @@ Resets in mid-transfer
 
 * ``rst_n`` falls during traffic: from the eighth ``clk`` edge after the fall
   no stream handshake completes. Beats taken before are discarded with all
-  job state. The job ends without DONE; CTRL, LENGTH, EPSILON, GAMMA, BETA and
-  STATUS return to their reset values. An APB access to a clk register in
-  flight completes with PSLVERR, as does every such access until
-  APB_STATUS.MAIN_RESET reads 0.
+  job state. A ``dma_out_`` beat that completes before that edge is a correct
+  result. The job ends without DONE; CTRL, LENGTH, EPSILON, GAMMA, BETA,
+  STATUS, BIST_FAIL0 and BIST_FAIL1 return to their reset values. An APB
+  access to a clk register set up before ``rst_n`` falls, or less than one
+  ``clk`` cycle after, completes either normally, served before the reset
+  took hold, or with PSLVERR. Every later access to a clk register completes
+  with PSLVERR until APB_STATUS.MAIN_RESET reads 0.
 * After ``rst_n`` rises, the streams may handshake from the ninth ``clk``
   edge, and APB_STATUS.MAIN_RESET falls within three ``pclk`` edges after
   that. A register access that starts after it reads 0 completes normally.
 * ``presetn`` falls during an APB transfer: the transfer is dropped. A write
-  in flight may or may not take effect. Jobs and BIST go on. From ``pclk``
-  edge 5 after ``presetn`` rises, a new transfer completes normally.
+  in flight may or may not take effect. Jobs and BIST go on. A transfer
+  whose setup phase is sampled at ``pclk`` edge 5 after ``presetn`` rises, or
+  later, completes normally.
 * Minimum lengths: ``rst_n`` 32 ``clk`` cycles, ``presetn`` 8 ``pclk``
   cycles, each with its clock running. Both may be low together, in any order.
 

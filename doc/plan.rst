@@ -454,8 +454,10 @@ no transfer completes. After ``presetn`` rises it leaves reset by edge 5.
 ``presetn`` must stay low for at least 8 ``pclk`` cycles.
 
 Each reset alone leaves the other domain running. Under the main reset alone,
-an APB access to a main-domain register completes with PSLVERR, and any
-access in flight does too. Under ``presetn`` alone, jobs and BIST go on and a
+an APB access to a main-domain register set up before ``rst_n`` falls, or
+less than one ``clk`` cycle after, completes either normally, served before
+the reset took hold, or with PSLVERR; every later one completes with PSLVERR
+until APB_STATUS.MAIN_RESET reads 0. Under ``presetn`` alone, jobs and BIST go on and a
 register write that was in flight may or may not take effect; the front end
 starts no new request until the main domain has dropped its acknowledge.
 
@@ -494,7 +496,8 @@ run at once, which keeps the SRAM share of the IR budget.
 Macro numbering: operand store half ``h``, plane ``p`` (0 left, 1 right),
 bank ``k`` is macro ``16h + 8p + k``; tile ``t`` buffer ``b`` is macro
 ``32 + 2t + b``; norm buffer ``b`` is macro ``40 + b``. The flags are read in
-BIST_FAIL0 and BIST_FAIL1 and cleared when the next BIST run starts.
+BIST_FAIL0 and BIST_FAIL1. The flags hold until the next BIST starts or
+``rst_n`` falls.
 
 BIST starts only while idle, and the streams are refused (ready low) while it
 runs.
