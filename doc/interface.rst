@@ -298,10 +298,10 @@ Norm fills buffer 0 then 1 then 0 again, four pairs each (32 ``raw_`` beats a
 pair), and closes a buffer early at ``raw_end``. It pulses ``raw_free`` once
 for each buffer whose drain has ended; the top starts with two free buffers
 and sends a buffer's beats only when it holds one. Norm pulses ``gate_req``
-once for each pair whose statistics are ready, in pair order, once the whole
-buffer is closed. The top answers each ``gate_req`` with 32 ``gate_valid``
-cycles, with gaps allowed; norm emits one ``out_`` beat for every two gate
-cycles at a fixed latency. After the beat with ``raw_end`` has been drained,
+once for each pair whose statistics are ready, in pair order, so a buffer
+drains while its later pairs still fill. The top answers each ``gate_req``
+with 32 ``gate_valid`` cycles, with gaps allowed; norm emits one ``out_`` beat
+for every two gate cycles at a fixed latency. After the beat with ``raw_end`` has been drained,
 norm's counters are back at their reset state for the next job.
 
 Outputs in reset and between beats

@@ -117,8 +117,9 @@ FP32 per pair. The top passes them to ``u_norm`` unchanged. Norm converts each
 value to an exact fixed-point number, fills a pair buffer and forms the pair's
 sums about its first value while it fills. When a pair is complete its
 statistics (mean, variance and ``rstd``) are computed once, in a sequential
-unit. Two pair buffers of four pairs alternate: one fills while the other
-drains.
+unit. Two pair buffers of four pairs take turns to fill. A pair drains as soon
+as its statistics are ready, while the later pairs of its buffer still fill,
+and a buffer is free to fill again once its last pair has drained.
 
 Output-gate logits arrive on ``me_``, 32 BF16 per beat, four beats per pair in
 channel order. The top holds them and, for each pair that norm reports ready,
@@ -250,9 +251,22 @@ Norm pass budget
 
 A pair fills in 32 cycles. Its statistics unit finishes within 32 cycles of
 the pair's last beat, so it keeps up with the fill. A buffer of four pairs
-drains in 128 cycles, as fast as the other fills. The pair buffers are
-written only while filling and read only while draining, so each buffer sees
-one kind of access at a time.
+drains in 128 cycles, as fast as the other fills. At full rate on all three
+streams the turnarounds fit inside the other buffer's 128 cycles:
+
+* a pair's gate request leaves norm the cycle after its statistics, and its
+  first gate cycle reaches norm's drain 9 cycles later (the top's three-stage
+  request pipe, the gate feed and the two-stage gate pipe), so a buffer's last
+  pair has drained within 32 + 10 + 32 = 74 cycles of the buffer's last beat;
+* from the end of that drain to the first beat of the buffer's next fill is 7
+  cycles (``raw_free``, its two stages in the top, ``dma_in_ready``, the input
+  registers and norm's boundary register).
+
+A buffer is therefore free again 81 cycles after its last beat at the latest,
+before the other buffer has filled. A buffer fills and drains at once: writes
+and reads each come at most every other edge, and a write that meets a read of
+the same buffer waits one edge while its word is held, so no buffer sees a read
+and a write on one edge.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

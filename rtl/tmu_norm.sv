@@ -47,6 +47,10 @@ module tmu_norm (
   // A pair buffer word holds 8 FP32 values as they arrive, channel 8v + m of
   // pair slot p at bits 32m of address 16p + v. The 45-bit fixed value does not
   // fit in 32 bits, and the drain lanes convert again with the same unit.
+  //
+  // A buffer drains from its first pair on, once that pair's statistics are
+  // ready, while its later pairs still fill. Writes and reads each come at
+  // most every other edge; a write that meets a read waits one edge.
 
   // lane stage k is drain token stage LANE_ENTRY + k
   localparam int LANE_ENTRY = 3;
@@ -127,9 +131,13 @@ module tmu_norm (
   logic         fill_buffer;
   logic         fill_pair_end;
   logic         fill_close;
+  logic [1:0]   write_next;
+  logic [1:0]   write_req_q;
   logic [1:0]   write_q;
   logic [5:0]   write_address_q;
+  logic [127:0] low_data_q;
   logic [255:0] write_data_q;
+  logic [1:0]   read_next;
 
   assign fill_pair_end = raw_valid_q && (fill_beat == 5'd31);
   assign fill_close = fill_pair_end && ((fill_slot == 2'd3) || raw_end_q);
@@ -139,12 +147,9 @@ module tmu_norm (
       fill_beat <= '0;
       fill_slot <= '0;
       fill_buffer <= 1'b0;
-      write_q <= '0;
     end else begin
-      write_q <= '0;
       if (raw_valid_q) begin
         fill_beat <= fill_beat + 5'd1;
-        write_q[fill_buffer] <= fill_beat[0];
       end
       if (fill_close) begin
         fill_slot <= '0;
@@ -155,14 +160,15 @@ module tmu_norm (
     end
   end
 
-  // two beats make one word: the even beat waits in the low half
+  // two beats make one word: the even beat waits in low_data_q, and the word
+  // holds until the next odd beat, past a write that waits one edge
   always_ff @(posedge clk) begin
     if (raw_valid_q) begin
       if (fill_beat[0]) begin
-        write_data_q[255:128] <= raw_data_q;
+        write_data_q <= {raw_data_q, low_data_q};
         write_address_q <= {fill_slot, fill_beat[4:1]};
       end else begin
-        write_data_q[127:0] <= raw_data_q;
+        low_data_q <= raw_data_q;
       end
     end
   end
@@ -232,14 +238,18 @@ module tmu_norm (
     end
   end
 
-  // GATE REQUESTS, IN PAIR ORDER ONCE THE BUFFER IS CLOSED
+  // GATE REQUESTS, IN PAIR ORDER AS EACH PAIR'S STATISTICS ARE READY
+  // A pair's statistics follow its last beat, so its buffer is closed by then
+  // if the pair is the buffer's last.
   logic         request_buffer;
   logic [1:0]   request_slot;
   logic [2:0]   request_pair;
   logic         request;
+  logic         request_last;
 
   assign request_pair = {request_buffer, request_slot};
-  assign request = closed[request_buffer] && ready[request_pair];
+  assign request = ready[request_pair];
+  assign request_last = closed[request_buffer] && (request_slot == last_slot[request_buffer]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -257,7 +267,7 @@ module tmu_norm (
         end
       end
       if (request) begin
-        if (request_slot == last_slot[request_buffer]) begin
+        if (request_last) begin
           request_buffer <= job_end[request_buffer] ? 1'b0 : ~request_buffer;
           request_slot <= '0;
         end else begin
@@ -277,7 +287,7 @@ module tmu_norm (
   logic [5:0]   read_address_q;
 
   assign drain_pair_end = gate_valid_q && (drain_row == 5'd31);
-  assign drain_release = drain_pair_end && (drain_slot == last_slot[drain_buffer]);
+  assign drain_release = drain_pair_end && closed[drain_buffer] && (drain_slot == last_slot[drain_buffer]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -287,11 +297,10 @@ module tmu_norm (
       read_q <= '0;
       raw_free <= 1'b0;
     end else begin
-      read_q <= '0;
+      read_q <= read_next;
       raw_free <= drain_release;
       if (gate_valid_q) begin
         drain_row <= drain_row + 5'd1;
-        read_q[drain_buffer] <= ~drain_row[0];
       end
       if (drain_release) begin
         drain_slot <= '0;
@@ -330,6 +339,24 @@ module tmu_norm (
       if (fill_close && (fill_buffer == 1'(b))) begin
         last_slot[b] <= fill_slot;
       end
+    end
+  end
+
+  // BUFFER ACCESS
+  // A word is complete on an odd beat and is written on the next edge, or on
+  // the one after if the drain reads that buffer then.
+  for (genvar b = 0; b < 2; b++) begin : g_access
+    assign write_next[b] = raw_valid_q && fill_beat[0] && (fill_buffer == 1'(b));
+    assign read_next[b] = gate_valid_q && !drain_row[0] && (drain_buffer == 1'(b));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      write_req_q <= '0;
+      write_q <= '0;
+    end else begin
+      write_req_q <= write_next;
+      write_q <= (write_next & ~read_next) | (write_req_q & read_q);
     end
   end
 
@@ -508,7 +535,14 @@ module tmu_norm (
 
   for (genvar b = 0; b < 2; b++) begin : g_check
     a_single_port: assert property (@(posedge clk) disable iff (rst || rst_q) !(write_q[b] && read_q[b]));
+    // a write waits at most one edge and is never overtaken by the next word
+    a_write_waits_once: assert property (@(posedge clk) disable iff (rst || rst_q)
+      (write_req_q[b] && read_q[b]) |=> write_q[b]);
   end
+
+  // the word register holds until the write that waits is made
+  a_write_not_overtaken: assert property (@(posedge clk) disable iff (rst || rst_q)
+    !((write_req_q & read_q) != 2'd0 && write_next != 2'd0));
 
   a_fill_free: assert property (@(posedge clk) disable iff (rst || rst_q) raw_valid_q |-> !closed[fill_buffer]);
 

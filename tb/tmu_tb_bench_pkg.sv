@@ -1098,6 +1098,40 @@ package tmu_tb_bench_pkg;
 
     localparam int NORM_RANDOM_PAIRS = 360;
     localparam int ROUNDING_PAIRS = 6;
+    localparam int PAIR_CYCLES = 32;        // pass 1 at full rate: one pair every 32 cycles
+    localparam int RATE_SKIP_PAIRS = 8;     // pairs before the steady state
+
+    // Pass 1 at full rate on all three streams: every pair after the first RATE_SKIP_PAIRS of
+    // the job ends PAIR_CYCLES after the one before. ends holds the job's dma_out_last cycles.
+    task check_pair_rate(input longint ends [$], input string what);
+      longint gap;
+      longint worst;
+      int slow;
+      if (ends.size() < RATE_SKIP_PAIRS + 17) begin
+        vif.fail($sformatf("%s: %0d pair ends seen, at least %0d needed for the rate", what, ends.size(),
+                           RATE_SKIP_PAIRS + 17));
+        return;
+      end
+      worst = 0;
+      slow = 0;
+      for (int i = RATE_SKIP_PAIRS; i + 1 < ends.size(); i++) begin
+        gap = ends[i + 1] - ends[i];
+        if (gap > worst) begin
+          worst = gap;
+        end
+        if (gap != longint'(PAIR_CYCLES)) begin
+          slow++;
+        end
+      end
+      vif.note($sformatf("%s: pairs %0d to %0d end in %0d cycles (%0d for %0d pairs at one every %0d), widest gap %0d",
+                         what, RATE_SKIP_PAIRS + 1, ends.size(), ends[ends.size() - 1] - ends[RATE_SKIP_PAIRS],
+                         longint'(PAIR_CYCLES) * (ends.size() - 1 - RATE_SKIP_PAIRS), ends.size() - 1 - RATE_SKIP_PAIRS,
+                         PAIR_CYCLES, worst));
+      if (slow != 0) begin
+        vif.fail($sformatf("%s: %0d of %0d pair ends after the first %0d are not %0d cycles after the one before (widest gap %0d)",
+                           what, slow, ends.size() - 1 - RATE_SKIP_PAIRS, RATE_SKIP_PAIRS, PAIR_CYCLES, worst));
+      end
+    endtask
 
     // About a quarter of the channels land within 1/64 of an F ulp. Far fewer means that the
     // search has gone wrong.
@@ -1115,6 +1149,7 @@ package tmu_tb_bench_pkg;
     task test_norm();
       job_t job;
       int kinds [$];
+      int first_end;
 
       // EPSILON of 0 is refused and leaves the reset value
       apb_check(ADDR_EPSILON, EPSILON_RESET);
@@ -1174,7 +1209,9 @@ package tmu_tb_bench_pkg;
       make_pass1_job(job, kinds);
       note_rounding_pairs("norm job 4");
       set_flows(FLOW_FULL, FLOW_FULL, FLOW_FULL, 100);
+      first_end = vif.out_last_cycles.size();
       run_job(job, "norm job 4");
+      check_pair_rate(vif.out_last_cycles[first_end:$], "norm job 4");
 
       vif.note("norm: largest epsilon, one pair");
       apb_write(ADDR_EPSILON, 32'h7F7F_FFFF);
