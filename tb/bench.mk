@@ -49,6 +49,24 @@ mutants-open:
 	  [ $$status -eq 1 ] || exit 1; \
 	done
 
+# SURVIVORS THAT A UNIT BENCH CATCHES
+# name:list:top. The top cannot show these at its ports, nor its partition
+# checks, but the named unit bench catches each: norm's bench pauses its gate
+# stream before any row, where the top's gate feed pauses only between logit beats.
+MUTANTS_UNIT := top_norm_drain_pair_end_idle:tests/norm/files.f:tmu_norm_tb
+
+mutants-unit:
+	@for entry in $(MUTANTS_UNIT); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; list=$${rest%%:*}; top=$${rest#*:}; work=build/mutant-tests/unit_$$name; \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
+	  patch -s -p1 -d $$work < tests/cases/mutant_$$name.patch || { echo "$$name: patch does not apply"; exit 1; }; \
+	  sed -e "s:^rtl/:$$work/rtl/:" $$list > $$work/files.f; \
+	  if BENCH_DIR=$$work/bench scripts/run_bench.sh $$work/files.f $$top > $$work/run.out 2>&1; then \
+	    echo "$$name: not caught by $$top"; exit 1; fi; \
+	  if grep -q "build failed" $$work/run.out; then cat $$work/run.out; exit 1; fi; \
+	  echo "$$name: caught by $$top ($$(grep -m 1 -E 'ERROR|%Error' $$work/bench/run.log | cut -c1-120))"; \
+	done
+
 # BAD INPUTS FOR THE PARTITION CHECKS
 # Each case must fail a run through the assertion named after it: the four survivors
 # that only these checks catch, and a reset fault for each check that no survivor
@@ -70,4 +88,4 @@ partition-checks-bad:
 	  echo "$$name: $$check failed, $$(grep -m 1 'caught by' $$log | sed 's/.*caught by //')"; \
 	done
 
-.PHONY: bench-sim bench-verilator mutants-caught mutants-open partition-checks-bad
+.PHONY: bench-sim bench-verilator mutants-caught mutants-open mutants-unit partition-checks-bad
