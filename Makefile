@@ -9,16 +9,12 @@ PARTITIONS := tmu_tile tmu_norm
 SYNTH_VT := LVT RVT SLVT
 PNR_VT ?= $(SYNTH_VT)
 
-# The top's layout is release 1.1's with a metal-only change (flow/change.mk).
-PNR_NETLIST_palisade_tmu := build/palisade_tmu/synth_base/palisade_tmu.v
-
 include tools/tools.mk
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/check.mk
 -include flow/flat.mk
 -include flow/handoff.mk
--include flow/metal_only.mk
 
 # SOURCES
 RTL_LIST := tests/top/files.f
@@ -47,8 +43,6 @@ endef
 $(eval $(call synth_level,tmu_tile))
 $(eval $(call synth_level,tmu_norm))
 $(eval $(call synth_level,palisade_tmu,$(PARTITION_VIEWS),$(PARTITIONS)))
-
--include flow/change.mk
 
 synth: $(foreach l,$(LEVELS),synth-$(l))
 libs: $(SYNTH_LIBS)
@@ -149,15 +143,10 @@ ci-layout:
 	$(MAKE) scan-reach-bad
 	$(MAKE) check-collar-bad
 	$(MAKE) check-collar
-	$(MAKE) change-base-gds
-	$(MAKE) metal-only
-	$(MAKE) metal-only-bad
-	$(MAKE) metal-only-bad-gds
 
 ci-equiv:
 	$(MAKE) equiv-final
 	$(MAKE) equiv-tmu_tile-bad
-	$(MAKE) equiv-palisade_tmu-held-bad
 
 ci:
 	$(MAKE) ci-tables ci-units ci-pipeline xprop xprop-bad

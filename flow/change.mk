@@ -1,3 +1,7 @@
+# Not read by the Makefile now: release 1.2's top was built with this file at
+# commit 5da1a44, where the Makefile includes it. The top is now laid out from the
+# current RTL.
+#
 # BASE OF THE TOP
 # Release 1.2 changes release 1.1's top by metal alone, so the top's layout is built
 # from the netlist of 1.1's RTL. The files changed since then are read from the

@@ -1,3 +1,5 @@
+# Metal-only change stage of release 1.2 (flow/change.mk): it runs at commit
+# 5da1a44, and the current flow does not call it.
 source $::env(FLOW_DIR)/route_common.tcl
 source $::env(FLOW_DIR)/changes/$level.tcl
 

@@ -17,6 +17,19 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# A level that repairs bist setup with more margin (bist_setup_margin_extra) has
+# bist paths that placement alone leaves long, so they are repaired here too,
+# while cells may still move.
+if {[info exists bist_setup_margin_extra]} {
+  set ::env(TMU_MODE) bist
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin [expr {$setup_margin + $bist_setup_margin_extra}]
+  set ::env(TMU_MODE) func
+  read_sdc $::env(SDC_FILE)
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,3 +1,6 @@
+# Not read by the Makefile now: it checked release 1.2's change at commit 5da1a44,
+# where the Makefile includes it.
+#
 # METAL-ONLY CHECK
 # A changed top layout against its base. By default the base is the one that the
 # change stage rebuilt and checked (flow/change.mk), and the partitions are held

@@ -6,13 +6,8 @@ ROUTE_BUILD ?= build
 ROUTE_STAGES := cts global_route detail_route fill eco eco2 final
 ROUTE_FINAL_FROM ?= eco2
 
-# ENGINEERING CHANGES
-# The top's final database comes from the metal-only change stage on its routed
-# base (flow/change.tcl, flow/changes/).
-ROUTE_STAGES_palisade_tmu := change
-ROUTE_BEFORE_change := eco2
-ROUTE_BEFORE_final_palisade_tmu := change
-ROUTE_SOURCES_change := $(wildcard flow/changes/*)
+# A level may add stages of its own (ROUTE_STAGES_LEVEL) and take a stage's input
+# from another one (ROUTE_BEFORE_STAGE_LEVEL). No level does so now.
 ROUTE_GDS_MERGE ?= klayout
 
 route_placed = $(or $(ROUTE_PLACED_$(1)),$(ROUTE_BUILD)/$(1)/detail_place/$(1).odb)
@@ -25,6 +20,7 @@ ROUTE_BEFORE_fill := detail_route
 ROUTE_BEFORE_eco := fill
 ROUTE_BEFORE_eco2 := eco
 ROUTE_SOURCES_eco2 := flow/eco.tcl
+ROUTE_SOURCES_palisade_tmu := flow/collar.tcl
 ROUTE_BEFORE_final = $(ROUTE_FINAL_FROM)
 route_before = $(or $(ROUTE_BEFORE_$(2)_$(1)),$(ROUTE_BEFORE_$(2)))
 route_input = $(if $(filter cts,$(2)),$(call route_placed,$(1)),$(call route_product,$(1),$(call route_before,$(1),$(2))))
@@ -44,7 +40,7 @@ route_block_inputs = $(call pnr_views,$(1)) \
 
 define route_stage
 $(ROUTE_BUILD)/$(1)/$(2)/inputs.sha: $(call route_input,$(1),$(2)) $(call pnr_sdc,$(1)) \
-    flow/common.tcl flow/route_common.tcl flow/config/$(1).tcl flow/$(2).tcl $(ROUTE_SOURCES_$(2)) \
+    flow/common.tcl flow/route_common.tcl flow/config/$(1).tcl flow/$(2).tcl $(ROUTE_SOURCES_$(2)) $(ROUTE_SOURCES_$(1)) \
     $(call route_block_inputs,$(1),$(2)) $(PNR_TECH_LEF) FORCE
 	$$(call pnr_hash,$(PNR_VT) $(PNR_MACROS_$(1)) $(PNR_BLOCKS_$(1)) $(if $(filter final,$(2)),$(call route_before,$(1),$(2))))
 

@@ -48,6 +48,11 @@ proc load_routed_stage {db} {
   set_wire_rc -clock -layer M5
 }
 
+# COLLARS
+if {[info exists collar_macro_pins]} {
+  source $::env(FLOW_DIR)/collar.tcl
+}
+
 # PARTITION PORT BUDGETS
 if {[llength $::env(BLOCKS)]} {
   source $::env(FLOW_DIR)/partition_budgets.tcl
@@ -83,14 +88,25 @@ proc repair_modes {setup_margin hold_margin args} {
     if {[llength $::env(BLOCKS)]} {
       apply_partition_budgets $mode
     }
-    repair_timing -setup -setup_margin $setup_margin {*}$args
+    set margin $setup_margin
+    if {$mode eq "bist" && [info exists ::bist_setup_margin_extra]} {
+      set margin [expr {$margin + $::bist_setup_margin_extra}]
+    }
+    repair_timing -setup -setup_margin $margin {*}$args
   }
   foreach mode {func bist} {
     read_mode_sdc $mode
     if {[llength $::env(BLOCKS)] && [info exists ::partition_lower_end_margin]} {
       apply_partition_lower_ends $mode
     }
+    set kept {}
+    if {[info exists ::collar_macro_pins]} {
+      set kept [keep_collar_outputs $mode]
+    }
     repair_timing -hold -hold_margin $hold_margin
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
   }
   read_mode_sdc func
 }

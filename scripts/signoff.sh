@@ -76,7 +76,6 @@ step equivalence make equiv-final
 step collar make check-collar
 step scan-reach make scan-reach
 step bist make bist
-step metal-only make change-base-gds metal-only
 
 # TOP SIGN-OFF
 # The top's levels check reads the partitions' runs, so it waits for them.

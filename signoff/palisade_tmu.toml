@@ -46,14 +46,6 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_pct = [0, 10]
 
-# METAL-ONLY CHANGE
-# Release 1.2 is release 1.1's top with a change on spare cells by metal and via
-# layers alone (flow/change.tcl). The change stage writes the rebuilt 1.1 layout,
-# which it has checked against the release to the byte, as base.def.
-[frozen]
-start = "build/palisade_tmu/change/base.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-
 # PORT DRIVERS AND LOADS
 [[timing.port]]
 name = "*"

@@ -72,6 +72,15 @@ lappend place_fences \
   bist_group2 [list [list $bist_copy 2 2] [list $bist_addr 16 23]]  {u_opstore.g_half\[1\].g_plane\[0\].g_bank\[5\].u_mem.u_sram} east {0.3 0.7} 5 \
   bist_group3 [list [list $bist_copy 3 3] [list $bist_addr 24 31]]  {u_opstore.g_half\[1\].g_plane\[1\].g_bank\[2\].u_mem.u_sram} west {0.3 0.7} 5
 
+# The operand store's collar outputs take no hold cells in func
+# (flow/collar.tcl): they carry the BIST write data and address too, which would
+# pay for them in bist setup, which func does not see.
+set collar_macro_pins {fakeram_256x64 wd_in* fakeram_256x64 addr_in* fakeram_256x64 we_in fakeram_256x64 ce_in}
+
+# Bist setup is repaired with this much more margin than func, at every repair
+# from the tree on (flow/route_common.tcl).
+set bist_setup_margin_extra 25
+
 # CLOCK TREE
 set sram_clock_buffer 1            ;# each SRAM on a buffer of its own from a leaf's parent net
 set setup_margin 10
