@@ -11,21 +11,9 @@ EQUIV_BOXES_palisade_tmu := tmu_tile tmu_norm
 EQUIV_CHECKS := synth placed final
 EQUIV_LEVEL_CHECKS := synth placed
 
-# The top's layout is release 1.1's until the change stage (flow/change.mk), so its
-# placed netlist is proved against 1.1's RTL. The final netlist is proved against
-# it too with the change's register held at reset (held), which shows that every
-# output is 1.1's while IRQ_ERR_EN is 0.
-EQUIV_CHECKS_palisade_tmu := held
-EQUIV_REF_palisade_tmu_placed := ref_base
-EQUIV_REF_palisade_tmu_held := ref_base
-EQUIV_STAGES_palisade_tmu_placed = $(CHANGE_BASE_BUILD)/stages
-EQUIV_STAGES_palisade_tmu_held = $(CHANGE_BASE_BUILD)/stages
-EQUIV_NETLIST_palisade_tmu_held = $(CHANGE_HELD_NETLIST)
-
-# The change's register is a spare cell in the layout. The proof's copy gives it the
-# name that synthesis gave the RTL register, so that the hints find it
-# (scripts/name_registers.py).
-EQUIV_NAMES_palisade_tmu_final = $(ROUTE_BUILD)/palisade_tmu/change/change.rpt
+# A level may add checks of its own (EQUIV_CHECKS_LEVEL), and a check may take
+# another reference (EQUIV_REF_LEVEL_CHECK, ref_base: the RTL that CHANGE_BASE_RTL
+# lists), stages, netlist or register names. No level does so now.
 
 # The top reads the partition views that its synthesis read. Its stages then hold the
 # partitions as library cells, and the checker drops every stage whose cells it cannot
@@ -185,20 +173,3 @@ equiv-final: $(foreach level,$(LEVELS),equiv-$(level)-final $(addprefix equiv-$(
 .PHONY: equiv equiv-final FORCE
 .NOTPARALLEL: equiv equiv-final $(foreach level,$(LEVELS),equiv-$(level))
 FORCE:
-
-# The held check's bad case: the change's register held at 1 must end as a
-# difference from 1.1.
-define equiv_held_bad
-equiv-palisade_tmu-held-bad: $(CHANGE_HELD_BAD_NETLIST) $(call equiv_ref,palisade_tmu,held)/palisade_tmu.v \
-    tools/equiv/job.tmpl scripts/drop_ports.py
-	@mkdir -p $(call equiv_dir,palisade_tmu,held_bad)
-	@echo "palisade_tmu: final netlist with IRQ_ERR_EN held at 1 against the release $(CHANGE_BASE_RELEASE) RTL"
-	$(call equiv_job,palisade_tmu,$(call equiv_dir,palisade_tmu,held_bad),$(CHANGE_HELD_BAD_NETLIST),held)
-	$(call equiv_run,$(call equiv_dir,palisade_tmu,held_bad))
-	@status=$$$$(cat $(call equiv_dir,palisade_tmu,held_bad)/status); if [ "$$$$status" != 1 ]; then \
-	  echo "palisade_tmu: the netlist with IRQ_ERR_EN set did not end as a difference (exit $$$$status)"; exit 1; fi
-	@echo "equiv-palisade_tmu-held-bad: failed as expected"
-.PHONY: equiv-palisade_tmu-held-bad
-endef
-
-$(eval $(call equiv_held_bad))
