@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The extra bist margin stands in for wiring that the estimates miss. On extracted
+# wires it only widens the change and the reroute, so the rounds aim at the plain
+# margin in both modes.
+unset -nocomplain bist_setup_margin_extra
+
 # Slew is repaired again on the extracted wires, which load long nets more than
 # the estimates did.
 set hold_margin 5
