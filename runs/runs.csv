@@ -84,3 +84,17 @@ route-top-17,2026-12-24,palisade_tmu,GDS,9.5,0,9.3,,0,,105166,one-row spare grou
 route-top-18,2026-12-24,palisade_tmu,GDS,11.3,0,9.4,,0,13642,104397,BIST bus register copies fenced by their banks (663416c); flat: all 72 rows pass (bist +1.3 ps); release 1.1
 route-top-19,2026-12-24,palisade_tmu,GDS,11.3,0,9.4,,0,13642,104412,release 1.2 change by metal on route-top-18 (8294180): 15 spare cells and 36 nets; masks M2 to M5 and V1 to V4; 3 neighbouring nets moved by the router; flat: all 72 rows pass; not kept
 route-top-20,2026-12-24,palisade_tmu,GDS,11.3,0,9.4,,0,13642,104412,as route-top-19 with 3745 other nets held for the route (12a2d8e): only the change's 36 nets rerouted; flat: all 72 rows pass; release 1.2 (recorded at a21e758, released at 5da1a44)
+route-norm-12,2026-12-25,tmu_norm,GDS,21.5,0,9.8,,0,11654,79016,pass-1 rate RTL (pair requests as statistics are ready); tile GDS unchanged; current
+route-top-21,2026-12-25,palisade_tmu,GDS,0.9,,,,,,,first top on route-norm-12 from the current RTL; bist -26.8 ps (operand store BIST write data through the shared collar multiplexers); not kept
+route-top-22,2026-12-25,palisade_tmu,GDS,10.8,,,,,,,collar outputs held in func hold repair (flow/collar.tcl); bist -15.9 ps; kept in the flow
+route-top-23,2026-12-25,palisade_tmu,GDS,0.8,,,,,,,as 22 with each collar driver of a single SRAM moved beside it; bist -29.0 ps; not kept
+route-top-24,2026-12-25,palisade_tmu,GDS,-53.9,,,,,,,as 22 with every collar driver moved to its SRAMs' pin centroid; bist -91.3 ps; not kept
+route-top-25,2026-12-25,palisade_tmu,GDS,0.9,,,,,,,as 22 with bist setup repaired 25 ps deeper from the tree on; bist -17.0 ps; not kept
+route-top-26,2026-12-25,palisade_tmu,GDS,-0.7,-0.7,9.8,78,81,13953,107027,as 25 with bist also repaired at placement; bist -0.7 ps; flat all 72 rows pass (+2.0 ps); first ECO round changed 11384 cells and left 62 router violations; not kept
+route-top-27,2026-12-25,palisade_tmu,GDS,12.9,,,,,,,as 26 with 50 ps of extra bist margin; bist -4.4 ps; not kept
+route-top-28,2026-12-25,palisade_tmu,GDS,-3.0,,,,,,,as 26 with 75 ps of extra bist margin; bist -3.0 ps; not kept
+route-top-29,2026-12-25,palisade_tmu,GDS,-0.8,,,,,,,route-top-26 with a third ECO round; bist -12.9 ps; not kept
+route-top-30,2026-12-25,palisade_tmu,GDS,-1.3,-1.3,10.0,78,0,13794,105735,as 26 with the ECO rounds at the plain bist margin (e16a9f5): 752 and 46 cells changed; bist -1.3 ps on the same dma_in_valid path; flat all 72 rows pass (+1.3 ps)
+route-top-31,2026-12-25,palisade_tmu,eco,-136.2,,9.8,412,1293,,,as 30 with the DMA input control registers fenced east of tile 3: placement moved congestion into the operand store area and the first ECO round left 1293 router violations; stopped; not kept
+route-top-32,2026-12-25,palisade_tmu,global_route,-242.4,-28475.9,1.2,149,,14017,108701,as 30 with dma_in_valid's fan-out cone (105 cells) moved by its pin after global placement: the next-state logic of the same registers stayed in the middle channel (in_left[2] to in_left[10] -242.4 ps); stopped; not kept
+route-top-33,2026-12-25,palisade_tmu,GDS,0.9,0,9.6,70,0,14098,108358,as 30 with the DMA input control (34 registers and the 124 cells that drive only them) moved by dma_in_valid's pin after global placement: hold cells on the now short input paths (dma_in_valid -8.4 ps in the first report) and dma_out_ready -11.7 ps; bist -13.8 ps on operand store group 0; not kept
