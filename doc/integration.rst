@@ -28,6 +28,16 @@ stays 1.1's, and the top's base layers are 1.1's. The power and drop table
 below gives 1.2's figures; the other tables keep their 1.0 runs, and the
 README lists what changed between them.
 
+The current design changes norm's pair-buffer control so that pass 1 keeps
+one pair every 32 cycles (layouts ``route-tile-14``, ``route-norm-12`` and
+``route-top-30``, run record "Pass-1 rate: norm and the top laid out
+again"). Ports, pins, outlines, the supply straps and the interface are
+unchanged, norm's and the top's views are new, and the top is laid out anew
+with all its spare cells unused. The top is not signed off: setup at SS
+misses by 8.1 ps on one input port path (``dma_in_valid``), which the README
+lists as open. The power and drop table gives the figures of this design's
+whole sign-off run as well.
+
 Views
 -----
 

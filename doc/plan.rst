@@ -338,30 +338,30 @@ arrival at its clock port's loads (the SDC's driving cell, 14.6 ps in the tile
 and 3.2 ps in norm at SS).
 
 The least margin of each group over every copy and mode in flat timing of
-route-top-18, upper end at SS and lower end at FF (``make budget-table``;
-norm's scan ports in shift have a 5000 ps budget):
+route-top-30 (the whole run at 4ab2e94), upper end at SS and lower end at FF
+(``make budget-table``; norm's scan ports in shift have a 5000 ps budget):
 
-===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
-port group                           budget ps  SS margin  least at                                     lower ps  FF margin  least at                                     untimed
-===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
-tile ``bc_in_data``                  650        78.9       u_tile2 bc_in_data[26] (func, bist, shift)   20        18.0       u_tile3 bc_in_data[168] (func, bist, shift)  0
-tile ``ld_in_data``                  600        87.6       u_tile0 ld_in_data[253] (func, bist, shift)  20        17.6       u_tile3 ld_in_data[195] (func, bist, shift)  0
-tile ``bc_in_``, ``ld_in_`` control  560        157.8      u_tile2 ld_in_tile[0] (func, bist, shift)    0         35.3       u_tile0 ld_in_addr[2] (func, bist, shift)    0
-tile ``bist_`` inputs, ``rst``       560        206.1      u_tile3 bist_sel (func, bist, shift)         0         32.8       u_tile1 bist_ce[1] (func, bist, shift)       0
-tile ``bc_out_``, ``ld_out_``        280        73.5       u_tile2 ld_out_addr[2] (func, bist, shift)                                                                     1066
-tile ``res_``                        420        155.6      u_tile2 res_data[29] (func, bist, shift)                                                                       3
-tile ``bist_fail``                   380        154.9      u_tile1 bist_fail[1] (func, bist, shift)                                                                       0
-tile ``scan_in``, func               519.1      153.1      u_tile3 scan_in[11] (func, bist)             0         46.4       u_tile0 scan_in[22] (func, bist)             0
-tile ``scan_out``, func              612.7      40.0       u_tile3 scan_out[25] (func, bist)                                                                              0
-tile ``scan_in``, shift              5500       719.1      u_tile3 scan_in[11] (shift)                  0         46.4       u_tile0 scan_in[22] (shift)                  0
-tile ``scan_out``, shift             5500       512.4      u_tile3 scan_out[25] (shift)                                                                                   0
-norm inputs                          560        63.2       u_norm bist_we (func, bist, shift)           0         7.8        u_norm raw_data[55] (func, bist, shift)      1
-norm outputs                         440        61.5       u_norm bist_fail[0] (func, bist, shift)                                                                        0
-norm ``scan_in``, func               340.4      51.5       u_norm scan_in[17] (func, bist)              0         28.5       u_norm scan_in[37] (func, bist)              0
-norm ``scan_out``, func              340.4      67.9       u_norm scan_out[30] (func, bist)                                                                               0
-norm ``scan_in``, shift              5000       296.2      u_norm scan_in[17] (shift)                   0         28.5       u_norm scan_in[37] (shift)                   0
-norm ``scan_out``, shift             5000       312.6      u_norm scan_out[30] (shift)                                                                                    0
-===================================  =========  =========  ===========================================  ========  =========  ===========================================  =======
+===================================  =========  =========  ============================================  ========  =========  ===========================================  =======
+port group                           budget ps  SS margin  least at                                      lower ps  FF margin  least at                                     untimed
+===================================  =========  =========  ============================================  ========  =========  ===========================================  =======
+tile ``bc_in_data``                  650        92.0       u_tile2 bc_in_data[125] (func, bist, shift)   20        25.8       u_tile1 bc_in_data[152] (func, bist, shift)  0
+tile ``ld_in_data``                  600        96.3       u_tile2 ld_in_data[233] (func, bist, shift)   20        13.7       u_tile1 ld_in_data[24] (func, bist, shift)   0
+tile ``bc_in_``, ``ld_in_`` control  560        213.8      u_tile2 bc_in_rd_addr[5] (func, bist, shift)  0         32.3       u_tile0 ld_in_addr[1] (func, bist, shift)    0
+tile ``bist_`` inputs, ``rst``       560        235.2      u_tile1 bist_addr[5] (func, bist, shift)      0         30.6       u_tile2 bist_addr[4] (func, bist, shift)     0
+tile ``bc_out_``, ``ld_out_``        280        68.7       u_tile2 ld_out_addr[2] (func, bist, shift)                                                                      1066
+tile ``res_``                        420        97.5       u_tile2 res_data[16] (func, bist, shift)                                                                        3
+tile ``bist_fail``                   380        51.7       u_tile2 bist_fail[1] (func, bist, shift)                                                                        0
+tile ``scan_in``, func               519.1      159.8      u_tile2 scan_in[14] (func, bist)              0         44.8       u_tile2 scan_in[21] (func, bist)             0
+tile ``scan_out``, func              612.7      28.0       u_tile0 scan_out[7] (func, bist)                                                                                0
+tile ``scan_in``, shift              5500       725.8      u_tile2 scan_in[14] (shift)                   0         44.8       u_tile2 scan_in[21] (shift)                  0
+tile ``scan_out``, shift             5500       500.4      u_tile0 scan_out[7] (shift)                                                                                     0
+norm inputs                          560        73.1       u_norm bist_addr[5] (func, bist, shift)       0         29.2       u_norm raw_data[114] (func, bist, shift)     1
+norm outputs                         440        54.9       u_norm bist_fail[1] (func, bist, shift)                                                                         0
+norm ``scan_in``, func               340.4      66.5       u_norm scan_in[6] (func, bist)                0         22.8       u_norm scan_in[30] (func, bist)              0
+norm ``scan_out``, func              340.4      47.4       u_norm scan_out[4] (func, bist)                                                                                 0
+norm ``scan_in``, shift              5000       311.2      u_norm scan_in[6] (shift)                     0         22.8       u_norm scan_in[30] (shift)                   0
+norm ``scan_out``, shift             5000       292.1      u_norm scan_out[4] (shift)                                                                                      0
+===================================  =========  =========  ============================================  ========  =========  ===========================================  =======
 
 Every port of every copy holds both ends of its budget. Untimed pins are the
 forwarding outputs of ``u_tile1`` and ``u_tile3``, whose ``fwd_en`` is tied
@@ -655,11 +655,12 @@ along every fifth row, is at most:
 level          groups  spare cells  any row, um   rows that hold a group, um
 =============  ======  ===========  ============  ==============================
 ``tmu_tile``   29      551          15.9          15.9
-``tmu_norm``   41      779          16.3          16.3
-top            54      1,026        149.8         51.5
+``tmu_norm``   41      779          18.0          18.0
+top            54      1,026        149.8         46.6
 =============  ======  ===========  ============  ==============================
 
-The figures are those of route-tile-14, route-norm-11 and route-top-18.
+The figures are those of route-tile-14, route-norm-12 and the placement of
+route-top-26, which route-top-30 shares.
 
 RTL freeze
 ----------
@@ -679,6 +680,15 @@ term of ``irq`` was added for it. This request is the only reason for a change
 of function in the RTL since the freeze. The change does not reopen the
 floorplan, because it is made on the routed top with spare cells (section
 "Engineering changes").
+
+After release 1.2, norm's pair-buffer control changed so that pass 1 keeps
+one pair every 32 cycles at full rate, as section "Norm pass budget" asks.
+Results, ports and the top's RTL are unchanged. The change is too large for
+spare cells (it adds a write-wait register stage and a word register of 128
+bits), so norm and the top were laid out again inside the frozen outlines,
+from the current RTL, and the tile's layout is release 1.1's. The metal-only
+flow of release 1.2 runs at its commit (5da1a44) and is no longer part of the
+build.
 
 Engineering changes
 -------------------
