@@ -25,18 +25,21 @@ Release 1.2 (layouts ``route-tile-14``, ``route-norm-11`` and
 changes 1.1's top on metal and via layers alone for the stream-error
 interrupt (CTRL.IRQ_ERR_EN), so every pin, outline and view of the partitions
 stays 1.1's, and the top's base layers are 1.1's. The power and drop table
-below gives 1.2's figures; the other tables keep their 1.0 runs, and the
-README lists what changed between them.
+below gives 1.2's figures; the other tables but the pin table keep their
+1.0 runs, and the README lists what changed between them.
 
 The current design changes norm's pair-buffer control so that pass 1 keeps
 one pair every 32 cycles (layouts ``route-tile-14``, ``route-norm-12`` and
 ``route-top-30``, run record "Pass-1 rate: norm and the top laid out
-again"). Ports, pins, outlines, the supply straps and the interface are
-unchanged, norm's and the top's views are new, and the top is laid out anew
-with all its spare cells unused. The top is not signed off: setup at SS
-misses by 8.1 ps on one input port path (``dma_in_valid``), which the README
-lists as open. The power and drop table gives the figures of this design's
-whole sign-off run as well.
+again"). The top's ports, die outline and supply straps and the interface
+are unchanged. Norm's outline follows its cell count and grew from 22,721 to
+22,825 um2 (now 87.966 x 259.470 um); the top is laid out anew inside its
+die with all its spare cells unused, and its pins were placed again (section
+"Outline and pins", which gives route-top-30's pins). Norm's and the top's
+views are new. The top is not signed off: setup at SS misses by 8.1 ps on
+one input port path (``dma_in_valid``), which the README lists as open. The
+power and drop table gives the figures of this design's whole sign-off run
+as well.
 
 Views
 -----
@@ -92,32 +95,33 @@ The die is 543.888 x 339.930 um (1.6:1), with the core 2.16 um inside it.
 The origin is the south-west corner. Signal pins are on the west, east and
 south edges, none on the north edge. The table gives the pin centres along
 the edge, in um: y on the west and east edges, x on the south edge
-(``route-top-9``).
+(``route-top-30``, read from its final DEF).
 
 =====  =====  ===============================================  ===================
 edge   layer  pins                                             position (um)
 =====  =====  ===============================================  ===================
-west   M4     ``me_data[511:0]``                               38.796 to 235.788
-west   M4     ``me_last``, ``me_ready``, ``me_valid``          158.892 to 159.372
-east   M4     ``dma_out_data[127:0]``                          34.476 to 66.732
-east   M4     ``dma_out_last``                                 48.780
-east   M4     ``dma_in_data[127:0]``                           50.988 to 65.676
-east   M4     ``dma_in_last``                                  58.188
-east   M4     ``dma_in_valid``, ``dma_out_ready``              63.852, 63.948
-east   M4     ``dma_out_valid``                                64.236
-east   M4     ``dma_in_ready``                                 65.772
+west   M4     ``me_data[511:0]``                               27.660 to 235.212
+west   M4     ``me_ready``, ``me_valid``, ``me_last``          191.724 to 193.260
+east   M4     ``dma_out_data[127:0]``                          34.284 to 53.676
+east   M4     ``dma_out_valid``, ``dma_out_ready``,            45.036 to 45.324
+              ``dma_out_last``
+east   M4     ``dma_in_valid``, ``dma_in_ready``,              53.772 to 53.964
+              ``dma_in_last``
+east   M4     ``dma_in_data[127:0]``                           54.060 to 66.252
 south  M5     ``scan_in[192:0]``                               2.028 to 541.836
-south  M5     ``rst_n``, ``presetn``, ``pclk``, ``irq``        142.188 to 142.476
-south  M5     ``apb_*`` (85 pins)                              142.572 to 150.636
+south  M5     ``scan_en``                                      37.260
+south  M5     ``rst_n``, ``presetn``, ``pclk``, ``irq``        141.996 to 142.284
+south  M5     ``apb_*`` (85 pins)                              142.380 to 150.444
 south  M5     ``test_mode``                                    166.284
-south  M5     ``scan_out[192:0]``                              256.908 to 490.956
-south  M5     ``clk``                                          308.364
-south  M5     ``scan_en``                                      449.004
+south  M5     ``scan_out[192:0]``                              256.620 to 489.708
+south  M5     ``clk``                                          308.172
 =====  =====  ===============================================  ===================
 
-Note that the two DMA data buses overlap on the east edge. Of the 128
-``dma_out_data`` pins, 96 lie from 34.476 to 50.892 um, 22 among the
-``dma_in_data`` pins and 10 above them.
+Note that the ``me_`` control pins lie between two runs of ``me_data`` pins
+(384 from 27.660 to 169.932 um and 128 from 215.244 to 235.212 um), and the
+output stream's control pins among its data pins (40 ``dma_out_data`` pins
+below them, one between them and 87 above). The two DMA data buses do not
+overlap.
 
 The abstract blocks M1 to M9 over the whole die, so the chip routes nothing
 across the block.
@@ -240,14 +244,22 @@ static drop, tile and norm alone   0.216% and 0.221%       release run of 1.2 (r
                                                            and route-norm-11)
 worst partition net, top and own   0.955%                  plan targets on the release run
                                                            of 1.2
+power, workload at TT, func        458.59 mW               whole run of the current design at
+                                                           368e8d7 (route-top-30)
+static drop, top                   1.004% (7.03 mV, VDD)   the same run (route-top-30)
+static drop, tile and norm alone   0.216% and 0.212%       the same run (route-tile-14 and
+                                                           route-norm-12)
+worst partition net, top and own   0.920% (u_tile2, VDD)   plan targets on the same run
 =================================  ======================  ====================================
 
 The drop was solved with ideal supplies at the M9 straps. The plan gives each
 rail 3%: 2.2% for the top, fed at the chip's bumps, and 0.8% inside each
 partition. The chip's own grid from its bumps to the M9 straps is not in
 these figures. Counted within the top's share, it may add 1.295% (2.2% less
-the top's 0.905%). Within the 3% of the rail it could add 2.045% at the worst
-partition net (3% less 0.955%), so the top's share is the one that binds.
+the top's 0.905%) in release 1.2 and 1.196% (2.2% less 1.004%) in the
+current design. Within the 3% of the rail it could add 2.045% (3% less
+0.955%) and 2.080% (3% less 0.920%) at the worst partition net, so the top's
+share is the one that binds.
 
 Memory BIST
 -----------

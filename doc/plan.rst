@@ -338,7 +338,7 @@ arrival at its clock port's loads (the SDC's driving cell, 14.6 ps in the tile
 and 3.2 ps in norm at SS).
 
 The least margin of each group over every copy and mode in flat timing of
-route-top-30 (the whole run at 4ab2e94), upper end at SS and lower end at FF
+route-top-30 (the whole run at 368e8d7), upper end at SS and lower end at FF
 (``make budget-table``; norm's scan ports in shift have a 5000 ps budget):
 
 ===================================  =========  =========  ============================================  ========  =========  ===========================================  =======
@@ -685,8 +685,10 @@ After release 1.2, norm's pair-buffer control changed so that pass 1 keeps
 one pair every 32 cycles at full rate, as section "Norm pass budget" asks.
 Results, ports and the top's RTL are unchanged. The change is too large for
 spare cells (it adds a write-wait register stage and a word register of 128
-bits), so norm and the top were laid out again inside the frozen outlines,
-from the current RTL, and the tile's layout is release 1.1's. The metal-only
+bits), so norm and the top were laid out again from the current RTL, the
+top inside its frozen die and norm in an outline that follows its cell count
+(22,825 um2, against 22,721 in release 1.2); the tile's layout is release
+1.1's. The metal-only
 flow of release 1.2 runs at its commit (5da1a44) and is no longer part of the
 build.
 

@@ -24,9 +24,12 @@ after the fix       11,424 cycles          every gap 32
 Every run of the sign-off bench, the unit benches and the partition checks
 passed on the new RTL. Pass 1 does not depend on ``DEPTH``: the norm run on
 copies of the RTL with ``tmu_pkg::DEPTH`` set to 2 and to 4 passed with the
-same figures (pairs 9 to 366 in 11,424 cycles, widest gap 32). Sign-off's mutant draw at the top leaves top 18 (a pair
-end with the gate stream paused before row 31), which the top's gate feed
-never does; norm's unit bench catches it (``make mutants-unit``).
+same figures (pairs 9 to 366 in 11,424 cycles, widest gap 32). Sign-off's
+mutant check in a development run at the top left top 18 (a pair end
+with the gate stream paused before row 31), which the top's gate feed never
+does; norm's unit bench catches it (``make mutants-unit``). The whole run at
+368e8d7 proved top 18 equivalent at the top's ports
+(``runs/signoff_07_pass1_rate.rst``).
 
 Norm
 ----

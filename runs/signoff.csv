@@ -1,33 +1,33 @@
 name,figure,value
 palisade_tmu,bench_bist_cycles,16704
 palisade_tmu,bench_plane_cycles,4096
-palisade_tmu,cell_area_um2,13642.4
+palisade_tmu,cell_area_um2,13793.7
 palisade_tmu,core_area_um2,181084
 palisade_tmu,die_area_um2,184884
 palisade_tmu,excepted_endpoints,560
 palisade_tmu,exceptions,11
-palisade_tmu,hold_slack_ns,0.009254
+palisade_tmu,hold_slack_ns,0.009887
 palisade_tmu,max_delays_ns,15.851
 palisade_tmu,period_ns,0.851
-palisade_tmu,power_mw,457.629
-palisade_tmu,setup_slack_ns,0.007892
-palisade_tmu,synth_cells,56905
+palisade_tmu,power_mw,458.594
+palisade_tmu,setup_slack_ns,-0.008103
+palisade_tmu,synth_cells,56897
 palisade_tmu,timed_endpoints,87315
-palisade_tmu,wire_length_um,1.16641e+06
+palisade_tmu,wire_length_um,1.18071e+06
 tmu_norm,bench_bist_cycles,16704
 tmu_norm,bench_plane_cycles,4096
-tmu_norm,cell_area_um2,11536.6
-tmu_norm,core_area_um2,21976.9
-tmu_norm,die_area_um2,22721.1
+tmu_norm,cell_area_um2,11653.9
+tmu_norm,core_area_um2,22078.7
+tmu_norm,die_area_um2,22824.5
 tmu_norm,excepted_endpoints,0
 tmu_norm,exceptions,3
-tmu_norm,hold_slack_ns,0.009803
+tmu_norm,hold_slack_ns,0.009709
 tmu_norm,period_ns,0.851
-tmu_norm,power_mw,39.5054
-tmu_norm,setup_slack_ns,0.032145
-tmu_norm,synth_cells,72774
-tmu_norm,timed_endpoints,79661
-tmu_norm,wire_length_um,403464
+tmu_norm,power_mw,40.0535
+tmu_norm,setup_slack_ns,0.028954
+tmu_norm,synth_cells,73081
+tmu_norm,timed_endpoints,80441
+tmu_norm,wire_length_um,404587
 tmu_tile,bench_bist_cycles,16704
 tmu_tile,bench_plane_cycles,4096
 tmu_tile,cell_area_um2,7932.63
