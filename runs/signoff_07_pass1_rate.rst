@@ -93,7 +93,10 @@ Mutants that survived sign-off's check in this run: tile 90, 96 and 99
 (control draw), norm 1 (all) and 103 (control), and top 95 (control, the
 tile's ``ld_out_valid`` after reset in ``u_tile2``). Top 18, norm's
 ``gate_valid_q`` held high in ``drain_pair_end``, was proved equivalent at the
-top's ports.
+top's ports. After the run, in the same clone, ``make mutants-caught`` caught
+all 7 of its written survivors, ``make mutants-open`` found all 4 of its own
+surviving all 10 bench runs, and ``make mutants-unit`` caught top 18 in
+norm's unit bench (an assertion on gate requests); all three passed.
 
 Plan targets (``make targets``) passed at every level. The top's drop shares:
 VDD 1.004% and VSS 0.902% at the top (limit 2.2%); the worst partition net in
