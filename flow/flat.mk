@@ -93,8 +93,8 @@ budget-table:
 
 # A tile budget that no copy can meet: the summary must fail on exactly these rows.
 BAD_FLAT_BUDGET := tests/cases/flat_budget_tight_tile.toml
-BAD_FLAT_FAILS := flat:budget:u_tile0/input/func flat:budget:u_tile1/input/func \
-  flat:budget:u_tile2/input/func flat:budget:u_tile3/input/func
+BAD_FLAT_FAILS := flat/budget/u_tile0/input/func flat/budget/u_tile1/input/func \
+  flat/budget/u_tile2/input/func flat/budget/u_tile3/input/func
 BAD_FLAT_LOG := $(FLAT_BUILD)/summary_bad.txt
 
 flat-timing-bad: $(FLAT_BUILD)/func-slow/figures.csv

@@ -148,7 +148,7 @@ def check_summary(build, budgets, margins):
     for (mode, corner), entries in margins.items():
         for _, margin, instance, _, direction, _ in entries:
             side = direction if corner == "slow" else "input_min"
-            key = f"flat:budget:{instance}/{side}/{mode}"
+            key = f"flat/budget/{instance}/{side}/{mode}"
             mine[key] = min(margin, mine.get(key, margin))
     theirs = {}
     for mode, corner in margins:

@@ -29,8 +29,8 @@ def read_report(path):
     return items
 
 
-# Rows are KEY and reason. Keys of checks other than this script's belong to the
-# sign-off command and are left to it.
+# Rows are KEY and reason. This script's keys are flow/LEVEL/ITEM, without a colon,
+# because keys with colons belong to the sign-off command and are left to it.
 def read_pending(path):
     rows = []
     if not Path(path).exists():
@@ -40,7 +40,9 @@ def read_pending(path):
         if not text or text.startswith("#"):
             continue
         fields = text.split(None, 1)
-        parts = fields[0].split(":", 2)
+        if fields[0].startswith(f"{CHECK}:"):
+            raise ReportError(f"{path}:{number}: {fields[0]} has a colon; write {CHECK}/LEVEL/ITEM")
+        parts = fields[0].split("/", 2)
         if len(parts) < 2 or parts[0] != CHECK:
             continue
         if len(fields) < 2:
@@ -78,9 +80,9 @@ def main():
             for row in listed:
                 row["used"] = True
             if listed:
-                print(f"pending  {CHECK}:{level}:{item}  {detail}  [{listed[0]['reason']}]")
+                print(f"pending  {CHECK}/{level}/{item}  {detail}  [{listed[0]['reason']}]")
             else:
-                print(f"FAIL     {CHECK}:{level}:{item}  {detail}")
+                print(f"FAIL     {CHECK}/{level}/{item}  {detail}")
                 failed += 1
         passed = sum(1 for ok, _, _ in items if ok)
         print(f"{level}: {passed} of {len(items)} items passed")

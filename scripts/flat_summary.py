@@ -29,8 +29,9 @@ def number(text):
 
 
 # PENDING
-# Rows of signoff/pending whose key starts with "flat:". A budget row is also
-# covered port by port, by keys of the form flat:budget:INSTANCE/PORT/MODE.
+# Rows of signoff/pending whose key starts with "flat/". Keys with a colon belong to
+# the sign-off command. A budget row is also covered port by port, by keys of the
+# form flat/budget/INSTANCE/PORT/MODE.
 class Pending:
     def __init__(self, path):
         self.rows = []
@@ -39,6 +40,8 @@ class Pending:
             for line in Path(path).read_text().splitlines():
                 key = line.split(maxsplit=1)[0] if line.strip() else ""
                 if key.startswith("flat:"):
+                    raise SystemExit(f"flat_summary: {key} has a colon; write flat/CHECK/ITEM")
+                if key.startswith("flat/"):
                     self.rows.append((key, glob_regex(key)))
 
     def covers(self, key):
@@ -89,7 +92,7 @@ def port_budget(entries, port, direction, mode, period, end=1):
 # against the budget's lower end
 def min_budget_rows(folder, figures, budgets, mode, pending):
     if not (folder / "ports.csv").exists():
-        yield f"flat:budget:*/min/{mode}", None, None, None, f"no ports.csv in {folder}", "FAIL"
+        yield f"flat/budget/*/min/{mode}", None, None, None, f"no ports.csv in {folder}", "FAIL"
         return
     period = float(figures["period_ps"])
     groups = {}
@@ -107,7 +110,7 @@ def min_budget_rows(folder, figures, budgets, mode, pending):
         group["ports"].append((used - budget, row["port"], used, budget))
 
     for instance, group in sorted(groups.items()):
-        key = f"flat:budget:{instance}/input_min/{mode}"
+        key = f"flat/budget/{instance}/input_min/{mode}"
         ports = sorted(group["ports"])
         if not ports:
             yield key, None, None, 0, f"no timed port, {group['untimed']} untimed", status(key, True, pending)
@@ -123,7 +126,7 @@ def min_budget_rows(folder, figures, budgets, mode, pending):
 # which is the output delay that the partition's SDC states.
 def budget_rows(folder, figures, budgets, mode, pending):
     if not (folder / "ports.csv").exists():
-        yield f"flat:budget:*/{mode}", None, None, None, f"no ports.csv in {folder}", "FAIL"
+        yield f"flat/budget/*/{mode}", None, None, None, f"no ports.csv in {folder}", "FAIL"
         return
     period = float(figures["period_ps"])
     uncertainty = number(figures.get("setup_uncertainty_ps"))
@@ -147,14 +150,14 @@ def budget_rows(folder, figures, budgets, mode, pending):
         group["ports"].append((budget - used, port, used, budget))
 
     for (instance, direction), group in sorted(groups.items()):
-        key = f"flat:budget:{instance}/{direction}/{mode}"
+        key = f"flat/budget/{instance}/{direction}/{mode}"
         ports = sorted(group["ports"])
         if not ports:
             yield key, None, None, 0, f"no timed port, {group['untimed']} untimed", status(key, True, pending)
             continue
         misses = [entry for entry in ports if entry[0] < 0]
         open_misses = [entry for entry in misses
-                       if not pending.covers(f"flat:budget:{instance}/{entry[1]}/{mode}")]
+                       if not pending.covers(f"flat/budget/{instance}/{entry[1]}/{mode}")]
         margin, port, used, budget = (open_misses or ports)[0]
         detail = f"{port} {used:.1f} of {budget:.0f}; {len(ports)} timed, {group['untimed']} untimed"
         state = status(key, bool(open_misses), pending)
@@ -175,19 +178,19 @@ def run_rows(build, run, checks, budgets, pending):
     try:
         figures = read_figures(folder)
     except FileNotFoundError:
-        key = f"flat:run:{mode}/{corner}"
+        key = f"flat/run/{mode}/{corner}"
         yield key, None, None, None, f"no figures in {folder}", status(key, True, pending)
         return
     check = figures["check"]
 
     if "slack" in checks:
-        key = f"flat:slack:{check}/{mode}/{corner}"
+        key = f"flat/slack/{check}/{mode}/{corner}"
         wns = float(figures["wns_ps"])
         yield (key, wns, float(figures["tns_ps"]), int(figures["violators"]), worst_path(folder / "worst.csv"),
                status(key, wns < 0, pending))
 
     if "boundary" in checks and "boundary_wns_ps" in figures:
-        key = f"flat:boundary:{check}/{mode}/{corner}"
+        key = f"flat/boundary/{check}/{mode}/{corner}"
         boundary = number(figures["boundary_wns_ps"])
         yield (key, boundary, None, None, worst_path(folder / "boundary.csv"),
                status(key, boundary is not None and boundary < 0, pending))
@@ -210,7 +213,7 @@ def run_rows(build, run, checks, budgets, pending):
                 detail = f"alone {alone:.1f}, flat {flat - alone:+.1f}"
             except (FileNotFoundError, KeyError):
                 detail = f"no run alone-{partition}-{mode}"
-            key = f"flat:inside:hold/{instance}/{mode}"
+            key = f"flat/inside/hold/{instance}/{mode}"
             yield key, flat, None, None, detail, status(key, flat < 0, pending)
 
 
