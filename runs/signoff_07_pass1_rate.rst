@@ -106,6 +106,13 @@ of logic cells (limit 35%). Logic cells: tile 55,144, norm 79,016, top
 105,735, 405,327 in all with four tiles; spare cells 551, 779 and 1,026, all
 unused.
 
+After the run, the project's own rows in ``signoff/pending`` took keys without
+a colon (``flow/palisade_tmu/timing/setup_*``), since keys with colons are the
+sign-off command's. On this run's build, ``make check-route``,
+``check-route-bad``, ``flat-timing``, ``flat-timing-bad`` and
+``budget-table`` gave the same results with the new form, and a row in the
+old form stops the layout check and the flat summary.
+
 Three different attempts at the ``dma_in_valid`` path missed before this run
 (route-top-31 to 33 in ``runs/runs.csv``), so route-top-30 stays the top's
 layout and the two rows stay pending. No release run of this design was
