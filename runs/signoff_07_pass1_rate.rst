@@ -6,7 +6,10 @@ with an empty build folder, on 2026-12-25 from 23:15 to 01:53 UTC the next
 day (2 h 38 min), on 15 cores and 47 GB. Each level's whole run was
 ``signoff run signoff/LEVEL.toml --record``; ``runs/signoff.csv`` holds the
 figures that it wrote. A clean clone of the same commit ran CI (``.ci/run``,
-empty HOME, at the lowest priority) beside the run's first 37 minutes.
+empty HOME, at the lowest priority) beside the run's first 37 minutes; its
+log ends without an error, but its exit code was not kept. CI on a clean
+clone of 1c84b23, the commit that changed the pending key form, passed
+(exit 0) in 30 min.
 Commit 368e8d7 differs from 4ab2e94, the last change to the flow, in
 documents and pictures alone.
 
